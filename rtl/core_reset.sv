@@ -1,0 +1,38 @@
+// Core-logic reset: the synchronized chip reset, or 16 cycles after a soft-reset request.
+module core_reset (
+  input  logic clk,
+  input  logic rst_clk_n,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic soft_req,
+  output logic soft_active,
+  output logic core_rst_n
+);
+
+  logic [4:0] count;
+  logic       core_rst_q;
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      count <= 5'd0;
+    end else if (soft_req) begin
+      count <= 5'd16;
+    end else if (count != 5'd0) begin
+      count <= count - 5'd1;
+    end
+  end
+
+  assign soft_active = (count != 5'd0);
+
+  always_ff @(posedge clk or negedge rst_clk_n) begin
+    if (!rst_clk_n) begin
+      core_rst_q <= 1'b0;
+    end else begin
+      core_rst_q <= ~soft_active & ~soft_req;
+    end
+  end
+
+  // Test mode passes the pad reset straight through, as the reset synchronizers do.
+  assign core_rst_n = test_mode ? rst_n : core_rst_q;
+
+endmodule
