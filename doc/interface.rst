@@ -123,8 +123,9 @@ not.
 The frame sync that starts PCM frame ``F + 1`` ends frame ``F``. It starts core
 frame ``F``, which processes the samples captured in PCM frame ``F``. A call's
 jobs and finishing in core frame ``F`` end before that call's samples of PCM
-frame ``F + 1`` arrive, at every lane count, since calls are numbered
-slot-major.
+frame ``F + 1`` are written: the core holds a call's new samples until that
+call's echo finishing in the running frame is done. Since calls are numbered
+slot-major, this wait is short at every lane count.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -284,8 +285,8 @@ logic, so after it the calls are disabled, the laws are mu-law and ``IRQ_EN`` is
 Call enables
 ~~~~~~~~~~~~
 
-A call enabled by a write to ``CALL_EN_LO`` or ``CALL_EN_HI`` is activated at the
-end of the current frame, or at once if the core is idle, and is active from
+A call whose enable bit goes from 0 to 1 by a write to ``CALL_EN_LO`` or
+``CALL_EN_HI`` is activated at the end of the current frame, or at once if the core is idle, and is active from
 the next frame start. Activation clears its state (*Laoag-DP design
 specification*, start values). A call disabled by a write is left out of the
 next frame's job list. A call disabled and enabled again before a frame start
@@ -306,7 +307,8 @@ The window reaches word ``word`` of call ``call`` in the call state.
 
 A write changes only the host fields of words 0 and 1, and takes effect from
 the next frame start. A write to another word changes nothing. A read returns
-the word as of the last frame end. A ``CS_CTRL`` write while ``CS_BUSY`` is set
+the word as of the last frame end, except ``rx``, which is the newest received
+sample at the time of the access. A ``CS_CTRL`` write while ``CS_BUSY`` is set
 replaces the queued access. An access can wait up to one frame, 125 us.
 
 Host port
@@ -367,8 +369,8 @@ Where requests meet
      - the far job of core frame ``F`` ends before the sample of PCM frame
        ``F + 1`` arrives, so it reads the ring of PCM frame ``F``
    * - A new received sample against the call's echo finishing
-     - finishing of core frame ``F`` reads ``rx`` before the sample of PCM frame
-       ``F + 1`` is written
+     - the core holds the sample of PCM frame ``F + 1`` until finishing of core
+       frame ``F`` has read ``rx``
    * - Delay-line writes against eq jobs
      - T/2 samples are written only in the frame tail, after the last round
    * - Frame sync while the core is busy

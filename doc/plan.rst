@@ -205,12 +205,17 @@ with up to four lanes no two lanes meet on a bank. Each lane fetches its job's
 history words ahead of use into a three-word window. A near job needs 17 words
 and a far job 9. The PCM port writes a transmit sample, with the macro's bit
 mask, in cycles that no lane owns: in the rounds' pipeline tails, in the frame
-tail and while the core is idle.
+tail and while the core is idle. The core writes a call's new samples (the
+transmit sample and ``rx``) only after that call's echo finishing in the
+running frame, or at once if the call has no jobs in it. This keeps the far
+job's ring and the finishing's ``rx`` those of the frame being processed,
+whatever the lane count and the position of the call's jobs.
 
 The equalizer delay line holds 32 complex T/2 samples a call, two a word, in
 16 words at address ``16 * c + (m mod 32) / 2``. Sample ``m`` (counted from 0
 at the call's activation) is in the lower half (bits 31:0, real part in 15:0)
-when ``m`` is even. Only the lane that runs the eq job reads the delay line in a
+when ``m`` is even. ``dl_pos`` in the call state holds ``m mod 32`` for the next
+sample. Only the lane that runs the eq job reads the delay line in a
 round, and new samples are written in the frame tail.
 
 Memories
@@ -317,6 +322,10 @@ is written only by its owner.
      - ``t2_count`` (T/2 samples since activation, saturating at 63),
        ``sym_parity``
      - eq stage (tail)
+   * - 1
+     - 59:55
+     - ``dl_pos``: ring position of the next T/2 sample, ``m mod 32``
+     - eq stage (tail)
    * - 2
      - 15:0
      - ``rx``: the newest received sample
@@ -368,7 +377,7 @@ is written only by its owner.
        noise estimates, 10 bits
      - eq stage
 
-Unlisted bits read as 0. The fields come to 485 bits, within the 512 that a
+Unlisted bits read as 0. The fields come to 494 bits, within the 512 that a
 call owns. The SPI window writes only the host fields of words 0 and 1.
 
 Frame control
@@ -400,8 +409,9 @@ as it is.
 Start values
 ~~~~~~~~~~~~
 
-Activation clears every state field of the call's eight words (the host fields
-and ``rx`` stay). Taps are not written at activation. Instead each call has two
+A call is activated when its enable bit goes from 0 to 1. Activation clears
+every state field of the call's eight words (the host fields and ``rx`` stay)
+and sets its equalizer phase to idle. Taps are not written at activation. Instead each call has two
 start flags in the sequencer, set at activation. While ``fresh_echo`` is set,
 the near and far jobs take every stored tap as 0; it clears at the end of the
 call's first active frame. While ``fresh_eq`` is set, both equalizer halves
@@ -501,9 +511,10 @@ Equalizer front end (frame tail)
   then ``theta = wrap16(theta + carrier_inc)``.
 - If ``tpos < 65536``, a T/2 sample is pushed:
   ``s_re = sat16(bprev_re + (((b_re - bprev_re) * tpos) >>> 16))``, likewise
-  ``s_im``; the sample evicted from ring position ``m mod 32`` moves to
-  ``spill0`` and ``spill0`` to ``spill1``; ``s`` is written as sample ``m``;
-  ``t2_count = min(t2_count + 1, 63)``; ``sym_parity`` toggles;
+  ``s_im``; the sample evicted from ring position ``dl_pos`` moves to
+  ``spill0`` and ``spill0`` to ``spill1``; ``s`` is written at ``dl_pos``;
+  ``dl_pos = (dl_pos + 1) mod 32``; ``t2_count = min(t2_count + 1, 63)``;
+  ``sym_parity`` toggles;
   ``tpos = tpos + tstep_frac``. Otherwise ``tpos = tpos - 65536``.
 - ``bprev = b``, ``hist_count = min(hist_count + 1, 511)``.
 
