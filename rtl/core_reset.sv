@@ -33,6 +33,11 @@ module core_reset (
   end
 
   // Test mode passes the pad reset straight through, as the reset synchronizers do.
-  assign core_rst_n = test_mode ? rst_n : core_rst_q;
+  sg13g2_mux2_1 u_bypass (
+    .A0(core_rst_q),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (core_rst_n)
+  );
 
 endmodule

@@ -20,6 +20,12 @@ module reset_sync (
   end
 
   // Test mode passes the pad reset straight through, so scan controls every reset pin.
-  assign rst_out_n = test_mode ? rst_n : stage2;
+  // A kit mux keeps the bypass one gate that case analysis can cut.
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n),
+    .S (test_mode),
+    .X (rst_out_n)
+  );
 
 endmodule
