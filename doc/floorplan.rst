@@ -1,0 +1,204 @@
+Laoag-DP floorplan and power grid
+=================================
+
+The chip is one flat level with ten SRAMs in a 64-pad ring. This note derives
+the sizes, margins and pitches that the layout scripts in ``flow/`` use. The
+figures come from the first layout of the full netlist (``LANES`` = 3), run
+``place_port_regions`` in ``runs/``.
+
+Die and core
+------------
+
+The floorplan step computes the core from the synthesized netlist, so the
+core follows the logic as it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area of the netlist
+     - 903,386 um2
+   * - Macro area (eight 2048x64, one 1024x64, one 512x64)
+     - 4,347,117 um2
+   * - Target utilization over cells and macros
+     - 52%
+   * - Core
+     - 3,175.20 um square
+   * - Die
+     - 3,853 um square
+   * - Utilization at the floorplan
+     - 52.1% (52.6% with the tie cells that the floorplan step adds)
+
+The core side is the square root of the area over 0.52, rounded to the
+nearest 30.24 um. That step holds a whole number of rows (3.78 um) and of
+sites (0.48 um), so the core stays square and loses nothing to snapping, and
+the utilization stays within 1% of the target.
+
+Each side of the die needs 337.5 um outside the core: 70 um from the die edge
+to the seal ring, 70 um of bond pads, 180 um of pad cells and 17.5 um for the
+core ring. The core's lower left corner is rounded up onto the site and row
+grid (337.92 um and 340.2 um), so the Metal1 to Metal5 tracks, which start at
+the die origin with pitches of 0.48 um and 0.42 um, line up with the rows. The
+die is rounded up to whole microns for the 1 um pad sites. The margins are
+then 337.92 um (west), 340.2 um (south), 339.88 um (east) and 337.6 um
+(north).
+
+Pad ring
+--------
+
+The pad list gives each pad its side and its place on the side, counted
+counter-clockwise from the north end of the west side. Each side has 16 places
+at a pitch of (3,853 - 2 x 320) / 16 = 200.81 um, so an 80 um pad leaves a gap
+of about 120 um, which I/O fillers close. The fillers keep the ring's supply
+rails unbroken and keep supply pads from abutting. ``clk`` is the first place
+of the south side. Every pad gets a 70 um bond pad on its outer edge, since the
+kit's pad cells have no bond opening. The four corner cells are instances of
+the netlist and are placed by the script rather than made anew.
+
+Macros
+------
+
+The eight 2048x64 strips stand turned by 90 degrees, 626.7 um wide and
+784.48 um tall, in two rows of four. In each row the first and third strips
+are turned with their pins east and the second and fourth with their pins
+west, so each row forms two facing pairs around channel A (west) and channel B
+(east). The bit order along the two pin edges of a pair matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Channel A, west strip
+     - Channel A, east strip
+     - Channel B, west strip
+     - Channel B, east strip
+   * - North
+     - hist0
+     - hist1
+     - hist2
+     - hist3
+   * - Middle
+     - near0
+     - near1
+     - far
+     - eq
+
+The delay line (1024x64) and the call state (512x64) stand mirrored on the
+south edge, pins north, side by side in the middle of the core.
+
+Channel width
+-------------
+
+A channel carries the buses of four bank interfaces to the south band: two
+tap banks and, above them, two history banks. Counting the nets that leave
+each bank interface in the netlist gives 152 for a tap bank and 108 for a
+history bank, so the mouth of each channel carries 2 x 152 + 2 x 108 = 520
+nets. They run north-south on Metal2 and Metal4, with 2 / 0.48 = 4.17 tracks
+per micron together. With 30% of the tracks held back for the router (the
+global routing adjustment) a channel needs 520 / (4.17 x 0.7) = 178 um. We
+take 220 um, which leaves about a fifth for the bank interfaces' own pin
+access and for clock and reset wiring.
+
+The remaining width, 3,175.2 - 4 x 626.7 - 2 x 220 = 228.4 um, is split evenly
+into a 76 um band west of the first column, between the two pairs, and east of
+the last column. The north row keeps a 40 um margin below the core's north
+edge, so that the north pads' wires reach the channel mouths, and a 60 um gap
+above the middle row for wires between the channels. The middle row's bottom
+edge is then 1,506 um above the core's south edge.
+
+Keep-outs
+---------
+
+- Each macro is covered by a hard placement blockage with a 10 um halo, and
+  2 um on its pin edge so that the bank interface registers can stand at the
+  pins.
+- Each channel, from the middle row's pin edges to the north row's top, is
+  under a partial blockage of 50% density, so that only the bank interfaces
+  and a little other logic settle there and the buses keep their tracks.
+- The serial ports' pad-side registers are held in regions next to their
+  pads: the PCM registers on ``pcm_clk`` in the band west of the strips and a
+  300 um block below near0, the SPI registers on ``spi_sck`` in the band east
+  of hist3 and above it, and the host port's output registers in the band
+  east of the strips and a block below eq. The SPI frame state must be near
+  its pads, because ``spi_cs_n`` resets it only 5 ns before the next rising
+  ``spi_sck`` edge.
+
+Power grid
+----------
+
+A ring on TopMetal1 and TopMetal2 sits between the pad ring and the core and
+takes its supply from the VDD and VSS pads (8 of each, on the west, south and
+east sides). Vertical TopMetal1 and horizontal TopMetal2 straps cover the
+core, and the Metal1 rails of the rows reach TopMetal1 through stacked vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Layer
+     - Width
+     - Pitch or spacing
+   * - Core ring, each net
+     - TopMetal1 and TopMetal2
+     - 5 um
+     - 2 um between nets, 2.5 um from the core
+   * - Straps
+     - TopMetal1 (vertical), TopMetal2 (horizontal)
+     - 5 um
+     - 89.92 um a net
+   * - Rails
+     - Metal1
+     - 0.44 um
+     - every row
+
+The ring takes 2.5 + 5 + 2 + 5 = 14.5 um of the 17.6 um that the narrowest
+side leaves between the core and the pad ring.
+
+The strap pitch follows from the drop budget of 3% of 1.2 V, 36 mV, on each
+rail. We take the workload's upper estimate of 150 mW, 125 mA on each rail,
+and give 24 mV to the mesh and the rest to the ring and pad connections. The
+north side has no supply pads, so in the worst case the vertical straps feed
+the core from the south alone. A uniformly loaded sheet of sheet resistance
+R fed along one edge drops I x R / 2, so the TopMetal1 straps (0.021 ohm per
+square) need a pitch-to-width ratio of at most 2 x 0.024 / (0.125 x 0.021) =
+18. Straps 5 um wide at 89.92 um give 18, which is 23.6 mV. The TopMetal2
+straps, fed from the west and east, drop I x R / 8 = 4.1 mV at the same ratio.
+The Metal1 rails drop well under 1 mV between straps at this pitch.
+
+The pitch is also a whole number of the SRAMs' supply stripe pitch (8 x 11.24
+um). The turned strips' Metal4 stripes run east-west under the TopMetal1
+straps, which reach them by stacked vias, and Metal5 over a strip carries only
+the via landings. The south macros stand unturned, so their stripes run
+north-south under the straps. Those macros are shifted by less than a strap
+pitch until the VDD straps lie over their VDDARRAY! stripes. The VSS straps
+lie 39.34 um (3.5 stripe pitches) east of the VDD straps and so fall on VSS!
+stripes. A first grid with Metal5 straps across the south macros lost every
+Metal4 to Metal5 via in the grid generator and left both macros unconnected
+(run ``pdn_south_macros``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+   * - Floorplan
+     - routing layers Metal1 to Metal5, tracks at 0.48 um across and 0.42 um
+       up, global routing adjustment 0.3
+   * - Placement
+     - target density 0.6, timing-driven and routability-driven global
+       placement, no port buffers (the pads drive the ports)
+
+Limits
+------
+
+- The drop figures are estimates from the model above. The grid has not yet
+  been analysed with the workload's power, and the sign-off drop check has not
+  been run.
+- The channel count holds for the present bank interfaces. A change of the
+  lane count or of the bank interface's buses changes it.
+- Metal5 over the south macros is taken by the long via landings under the
+  straps, so no signal crosses those two macros east-west.

@@ -1,0 +1,110 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at the slow corner
+and hold figures are the worst of the slow and fast corners, all with ideal
+clocks and wires estimated from the placement. Overflow is the global
+placement's final density overflow. No run has reached routing, so no DRC count
+exists yet. Area is the design area of cells and macros as the layout reports
+it. Runs marked aim time as sign-off will (``set_signoff_aim``, see the tools
+notes), the others with the SDC's 5% derates alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``synth_first``
+     - synthesis
+     - -1.45 (estimate)
+     - not given
+     - not timed
+     - none
+     - not routed
+     - 6,166,620 with pads
+   * - ``pdn_south_macros``
+     - power grid
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+   * - ``place_signoff_aim``, without aim
+     - global placement
+     - +0.183
+     - 0.0
+     - -0.814
+     - 0.099
+     - not routed
+     - 5,319,471
+   * - ``place_signoff_aim``, with aim
+     - global placement
+     - -1.280
+     - -96.9
+     - -0.822
+     - 0.099
+     - not routed
+     - 5,361,572
+   * - ``place_port_regions``, without regions (aim)
+     - first repair after global placement
+     - -3.241
+     - -249.2
+     - -0.822
+     - 0.100
+     - not routed
+     - 5,350,428
+   * - ``place_port_regions``, with regions (aim)
+     - first repair after global placement
+     - -0.545
+     - -15.5
+     - -0.824
+     - 0.095
+     - not routed
+     - 5,343,303
+   * - ``place_port_regions``, with regions, without aim
+     - first repair after global placement
+     - +0.754
+     - 0.0
+     - not timed
+     - 0.095
+     - not routed
+     - 5,343,303
+   * - ``place_port_regions``, RTL after the reset rework (aim)
+     - first repair after global placement
+     - -0.179
+     - -9.0
+     - -0.824
+     - 0.099
+     - not routed
+     - 5,340,852
+   * - ``place_port_regions``, RTL after the reset rework, without aim
+     - first repair after global placement
+     - +0.855
+     - 0.0
+     - not timed
+     - 0.099
+     - not routed
+     - 5,340,852
+   * - ``place_port_regions``, RTL with the later sequencer change (aim)
+     - first repair after global placement
+     - -0.157
+     - -5.5
+     - -0.823
+     - 0.100
+     - not routed
+     - 5,337,626
+   * - ``place_port_regions``, RTL with the later sequencer change, without aim
+     - first repair after global placement
+     - +1.288
+     - 0.0
+     - not timed
+     - 0.100
+     - not routed
+     - 5,337,626
