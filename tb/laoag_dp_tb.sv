@@ -1,0 +1,1543 @@
+`timescale 1ns/1ps
+
+module laoag_dp_tb;
+
+  // REGISTER MAP
+  localparam logic [6:0] ADDR_ID = 7'h00;
+  localparam logic [6:0] ADDR_CTRL = 7'h01;
+  localparam logic [6:0] ADDR_STATUS = 7'h02;
+  localparam logic [6:0] ADDR_IRQ_EN = 7'h03;
+  localparam logic [6:0] ADDR_LAST_FRAME_CYCLES = 7'h04;
+  localparam logic [6:0] ADDR_MAX_FRAME_CYCLES = 7'h05;
+  localparam logic [6:0] ADDR_CALL_EN_LO = 7'h06;
+  localparam logic [6:0] ADDR_CALL_EN_HI = 7'h07;
+  localparam logic [6:0] ADDR_LAW_LO = 7'h08;
+  localparam logic [6:0] ADDR_LAW_HI = 7'h09;
+  localparam logic [6:0] ADDR_CS_CTRL = 7'h0A;
+  localparam logic [6:0] ADDR_CS_DATA_LO = 7'h0B;
+  localparam logic [6:0] ADDR_CS_DATA_HI = 7'h0C;
+
+  localparam int OVERRUN = 0;
+  localparam int HOST_OVERFLOW = 1;
+  localparam int CS_BUSY = 2;
+  localparam int CS_DONE = 3;
+
+  localparam logic [63:0] HOST_MASK_WORD0 = 64'h0000_00FF_FFFF_FFFF;
+  localparam logic [63:0] HOST_MASK_WORD1 = 64'h0000_0000_FFFF_FFFF;
+
+  localparam int WRITE_EDGES = 40;          // byte 5 of a write frame is ignored
+  localparam int READ_EDGES = 48;
+
+  // Bytes that the chip ignores carry this pattern rather than zeros.
+  localparam logic [55:0] IGNORED_BYTES = 56'hA5_5A_C3_3C_96_69_F0;
+
+  localparam int MAX_CONFIG = 4096;
+  localparam int MAX_EVENTS = 4096;
+  localparam int MAX_RECORDS = 8192;
+  localparam int MAX_CHECKS = 4096;
+  localparam int MAX_PCM_WORDS = 32768;     // as in pcm_source
+
+  // CHIP PINS
+  logic       clk;
+  logic       rst_n;
+  logic       irq;
+  logic       pcm_clk;
+  logic       pcm_fs;
+  logic [1:0] pcm_rx;
+  logic [1:0] pcm_tx;
+  logic       spi_sck;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  logic       spi_miso;
+  logic       host_clk;
+  logic [7:0] host_data;
+  logic       host_valid;
+  logic       host_sync;
+  logic       test_mode;
+  logic       scan_en;
+  logic [4:0] scan_in;
+  logic [4:0] scan_out;
+
+  laoag_dp dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .irq       (irq),
+    .pcm_clk   (pcm_clk),
+    .pcm_fs    (pcm_fs),
+    .pcm_rx    (pcm_rx),
+    .pcm_tx    (pcm_tx),
+    .spi_sck   (spi_sck),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .host_clk  (host_clk),
+    .host_data (host_data),
+    .host_valid(host_valid),
+    .host_sync (host_sync),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  pcm_source u_pcm (
+    .pcm_clk(pcm_clk),
+    .pcm_fs (pcm_fs),
+    .pcm_rx (pcm_rx),
+    .pcm_tx (pcm_tx)
+  );
+
+  spi_master u_spi (
+    .spi_sck (spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  host_checker u_host (
+    .rst_n     (rst_n),
+    .host_clk  (host_clk),
+    .host_data (host_data),
+    .host_valid(host_valid),
+    .host_sync (host_sync)
+  );
+
+  // CORE CLOCK
+  realtime clk_period;
+
+  initial begin
+    clk_period = 11.428;
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 11.428;
+    end
+    u_host.clk_period = clk_period;
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // STATIC INPUTS
+  // rst_n starts high and falls at the first reset, so the asynchronous reset
+  // acts at once from any start state.
+  initial begin
+    rst_n = 1'b1;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // PORT ASSERTIONS
+  int unsigned cycles_since_release;        // saturates at 8
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_since_release <= 0;
+    end else if (cycles_since_release < 8) begin
+      cycles_since_release <= cycles_since_release + 1;
+    end
+  end
+
+  miso_idle: assert property (
+    @(posedge clk) spi_cs_n |-> !spi_miso
+  ) else $error("spi_miso high while spi_cs_n is high");
+
+  host_clk_divided: assert property (
+    @(posedge clk) disable iff (!rst_n || cycles_since_release < 8)
+    host_clk != $past(host_clk, 2)
+  ) else $error("host_clk is not clk divided by 4 with a 50%% duty cycle");
+
+  host_outputs_timed: assert property (
+    @(posedge clk) disable iff (!rst_n || cycles_since_release < 8)
+    $changed({host_data, host_valid, host_sync}) |-> host_clk && $past(host_clk) && !$past(host_clk, 2)
+  ) else $error("host output changed other than one clk cycle after host_clk rose");
+
+  // VERDICT
+  int    failures;
+  string first_failure;
+
+  function automatic void fail(input string message);
+    failures++;
+    if (failures == 1) begin
+      first_failure = message;
+    end
+    if (failures <= 20) begin
+      $display("%t FAIL %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    if (u_host.errors != 0) begin
+      fail($sformatf("host port checker: %0d errors, first: %s", u_host.errors, u_host.first_error));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures, first: %s", failures, first_failure);
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  realtime watchdog_ns;
+  string   test_name;
+
+  initial begin
+    watchdog_ns = 0.0;
+    wait (watchdog_ns > 0.0);
+    #(watchdog_ns);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
+    finish_bench();
+  end
+
+  task automatic wait_until(input realtime moment);
+    if ($realtime < moment) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // CASE DATA
+  string       case_name;
+  logic [31:0] meta [0:7];
+  logic [39:0] config_words [0:MAX_CONFIG-1];
+  logic [55:0] event_words [0:MAX_EVENTS-1];
+  logic [47:0] record_words [0:MAX_RECORDS-1];
+  logic [95:0] check_words [0:MAX_CHECKS-1];
+  logic [31:0] pcm_words [0:MAX_PCM_WORDS-1];
+  int          case_frames;
+  int          config_count;
+  int          event_count;
+  int          record_count;
+  int          check_count;
+  realtime     case_half_period;
+  int          case_lanes;
+  int          last_record_frame;
+
+  function automatic int count_lines(input string path);
+    int    file;
+    int    lines;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      return -1;
+    end
+    lines = 0;
+    while (!$feof(file)) begin
+      if ($fgets(line, file) > 0) begin
+        for (int index = 0; index < line.len(); index++) begin
+          if (line[index] != " " && line[index] != "\n" && line[index] != "\r" && line[index] != "\t") begin
+            lines++;
+            break;
+          end
+        end
+      end
+    end
+    $fclose(file);
+    return lines;
+  endfunction
+
+  function automatic bit case_file(input string name, input int expected, input int limit, output string path);
+    int lines;
+    path = {"tests/cases/", case_name, "/", name};
+    lines = count_lines(path);
+    if (lines < 0) begin
+      fail($sformatf("case %s: %s is missing", case_name, name));
+      return 1'b0;
+    end
+    if (expected >= 0 && lines != expected) begin
+      fail($sformatf("case %s: %s has %0d lines, meta gives %0d", case_name, name, lines, expected));
+      return 1'b0;
+    end
+    if (lines > limit) begin
+      fail($sformatf("case %s: %s has %0d lines, the bench holds %0d", case_name, name, lines, limit));
+      return 1'b0;
+    end
+    return lines != 0;
+  endfunction
+
+  function automatic bit load_case(input string name);
+    string path;
+    case_name = name;
+    if (!case_file("meta.hex", 8, 8, path)) begin
+      return 1'b0;
+    end
+    $readmemh(path, meta);
+    case_frames = meta[0];
+    config_count = meta[1];
+    event_count = meta[2];
+    record_count = meta[3];
+    check_count = meta[4];
+    case_half_period = (meta[5] == 0) ? 244.140 : meta[5] / 1000.0;
+    case_lanes = meta[6];
+    last_record_frame = meta[7];
+
+    if (case_file("config.hex", config_count, MAX_CONFIG, path)) begin
+      $readmemh(path, config_words);
+    end
+    if (case_file("pcm.hex", case_frames * 32, MAX_PCM_WORDS, path)) begin
+      $readmemh(path, pcm_words);
+    end
+    if (case_file("events.hex", event_count, MAX_EVENTS, path)) begin
+      $readmemh(path, event_words);
+    end
+    if (case_file("records.hex", record_count, MAX_RECORDS, path)) begin
+      $readmemh(path, record_words);
+    end
+    if (case_file("checks.hex", check_count, MAX_CHECKS, path)) begin
+      $readmemh(path, check_words);
+    end
+    if (failures != 0) begin
+      return 1'b0;
+    end
+
+    // Every write and read must fall in a frame that the bench sends.
+    for (int index = 0; index < config_count; index++) begin
+      if (config_words[index][39]) begin
+        fail($sformatf("case %s: config write %0d to address %02h", name, index, config_words[index][39:32]));
+      end
+    end
+    for (int index = 0; index < event_count; index++) begin
+      if (event_words[index][39]) begin
+        fail($sformatf("case %s: event %0d to address %02h", name, index, event_words[index][39:32]));
+      end
+      if (index > 0 && event_words[index][55:40] < event_words[index - 1][55:40]) begin
+        fail($sformatf("case %s: event %0d is out of frame order", name, index));
+      end
+      if (event_words[index][55:40] > case_frames + 2) begin
+        fail($sformatf("case %s: event %0d is in frame %0d, past the last frame sent", name, index, event_words[index][55:40]));
+      end
+    end
+    for (int index = 0; index < check_count; index++) begin
+      if (check_words[index][79:78] != 0 || check_words[index][71:67] != 0) begin
+        fail($sformatf("case %s: check %0d of call %0d word %0d", name, index, check_words[index][79:72], check_words[index][71:64]));
+      end
+      if (index > 0 && check_words[index][95:80] < check_words[index - 1][95:80]) begin
+        fail($sformatf("case %s: check %0d is out of frame order", name, index));
+      end
+      if (check_words[index][95:80] > case_frames + 2) begin
+        fail($sformatf("case %s: check %0d is in frame %0d, past the last frame sent", name, index, check_words[index][95:80]));
+      end
+    end
+    if (last_record_frame > case_frames + 2) begin
+      fail($sformatf("case %s: last record in core frame %0d, the bench processes up to %0d", name, last_record_frame, case_frames + 2));
+    end
+    $display("%t case %s: %0d frames, %0d config writes, %0d events, %0d records, %0d checks, pcm_clk half period %0.3f ns",
+             $realtime, name, case_frames, config_count, event_count, record_count, check_count, case_half_period);
+    return failures == 0;
+  endfunction
+
+  // REGISTER MODEL
+  logic [31:0] id_value;
+  int          lanes;
+  logic [31:0] irq_enable;
+  logic [63:0] call_enable;
+  logic [63:0] law;
+  logic [31:0] cs_control;
+  logic [31:0] cs_write_low;
+  logic [31:0] cs_write_high;
+  bit          cs_done;
+  logic [63:0] host_words [0:127];          // call * 2 + word
+  bit          host_known [0:127];
+  bit          refused_expected;            // LAST_REFUSED of the next status byte
+  realtime     release_time;                // last rst_n release
+
+  task automatic reset_model();
+    irq_enable = '0;
+    call_enable = '0;
+    law = '0;
+    cs_control = '0;
+    cs_write_low = '0;
+    cs_write_high = '0;
+    cs_done = 1'b0;
+    refused_expected = 1'b0;
+    u_pcm.a_law = '0;
+  endtask
+
+  task automatic model_write(input logic [6:0] address, input logic [31:0] data);
+    int slot;
+    case (address)
+      ADDR_IRQ_EN: irq_enable = data & 32'h0000_000B;
+      ADDR_CALL_EN_LO: call_enable[31:0] = data;
+      ADDR_CALL_EN_HI: call_enable[63:32] = data;
+      ADDR_LAW_LO: law[31:0] = data;
+      ADDR_LAW_HI: law[63:32] = data;
+      ADDR_CS_DATA_LO: cs_write_low = data;
+      ADDR_CS_DATA_HI: cs_write_high = data;
+      ADDR_STATUS: begin
+        if (data[CS_DONE]) begin
+          cs_done = 1'b0;
+        end
+      end
+      ADDR_CS_CTRL: begin
+        cs_control = data & 32'h0001_01FF;
+        cs_done = 1'b0;
+        if (data[16] && data[8:6] < 2) begin
+          slot = data[5:0] * 2 + data[8:6];
+          host_words[slot] = {cs_write_high, cs_write_low} & (data[8:6] == 0 ? HOST_MASK_WORD0 : HOST_MASK_WORD1);
+          host_known[slot] = 1'b1;
+        end
+      end
+      default: ;
+    endcase
+    u_pcm.a_law = law;
+  endtask
+
+  // SPI ACCESS
+  // One process makes and checks every frame, so that the transfer is not
+  // inlined at each call site, which made the bench slow to compile.
+  bit          spi_request;
+  bit          spi_reply;
+  bit          request_read;
+  logic [6:0]  request_address;
+  logic [31:0] request_data;
+  int          request_edges;
+  int          request_hold_edge;
+  logic [31:0] request_expected;
+  logic [31:0] request_mask;
+  string       request_what;
+  logic [31:0] reply_value;
+  int          reply_done;
+
+  initial begin
+    logic [63:0] mosi_bits;
+    logic [63:0] miso_bits;
+    logic [63:0] want;
+    logic [63:0] care;
+    spi_request = 1'b0;
+    spi_reply = 1'b0;
+    forever begin
+      wait (spi_request != spi_reply);
+      mosi_bits = request_read ? {1'b1, request_address, IGNORED_BYTES}
+                               : {1'b0, request_address, request_data, IGNORED_BYTES[23:0]};
+      want = {8'h00, 1'b1, refused_expected, 6'b0, request_read ? request_expected : 32'b0, 16'h0000};
+      care = {16'hFFFF, request_read ? request_mask : 32'hFFFF_FFFF, 16'hFFFF};
+      u_spi.transfer(mosi_bits, request_edges, request_hold_edge, miso_bits, reply_done);
+      reply_value = miso_bits[47:16];
+      care = care & (reply_done == 0 ? 64'b0 : ~64'b0 << (64 - reply_done));
+      if (((miso_bits ^ want) & care) != 0) begin
+        fail($sformatf("%s: SPI %s 0x%02h (%0d edges): MISO %016h, expected %016h under mask %016h",
+                       request_what, request_read ? "read" : "write", request_address, reply_done, miso_bits, want, care));
+      end
+
+      // A read is issued at the 8th rising edge and a write at the 40th.
+      if ((request_read && reply_done >= 8) || (!request_read && reply_done >= 40)) begin
+        refused_expected = 1'b0;
+        if (!request_read) begin
+          model_write(request_address, request_data);
+        end
+      end
+      spi_reply = spi_request;
+    end
+  end
+
+  task automatic spi_frame(
+    input  bit          read,
+    input  logic [6:0]  address,
+    input  logic [31:0] data,
+    input  int          edges,
+    input  int          hold_edge,
+    input  logic [31:0] expected,
+    input  logic [31:0] mask,
+    input  string       what,
+    output logic [31:0] value,
+    output int          done
+  );
+    request_read = read;
+    request_address = address;
+    request_data = data;
+    request_edges = edges;
+    request_hold_edge = hold_edge;
+    request_expected = expected;
+    request_mask = mask;
+    request_what = what;
+    spi_request = !spi_request;
+    wait (spi_reply == spi_request);
+    value = reply_value;
+    done = reply_done;
+  endtask
+
+  task automatic write_register(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    int done;
+    spi_frame(1'b0, address, data, WRITE_EDGES, 0, '0, '0, "write", value, done);
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [31:0] value);
+    int done;
+    spi_frame(1'b1, address, '0, READ_EDGES, 0, '0, '0, "read", value, done);
+  endtask
+
+  task automatic check_register(input logic [6:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    int done;
+    spi_frame(1'b1, address, '0, READ_EDGES, 0, expected, mask, what, value, done);
+  endtask
+
+  // Window access
+  task automatic wait_window_done(input string what);
+    logic [31:0] status;
+    realtime limit;
+    limit = $realtime + 3.0 * u_pcm.frame_period() + 20000.0;
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if (status[OVERRUN] || status[HOST_OVERFLOW]) begin
+        fail($sformatf("%s: STATUS %08h has OVERRUN or HOST_OVERFLOW set", what, status));
+      end
+      if (!status[CS_BUSY] && status[CS_DONE]) begin
+        break;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s: window access not performed, STATUS %08h", what, status));
+        break;
+      end
+    end
+    cs_done = 1'b1;
+  endtask
+
+  task automatic window_read(input int call, input int word, output logic [63:0] value, input string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_register(ADDR_CS_CTRL, {15'b0, 1'b0, 7'b0, word[2:0], call[5:0]});
+    wait_window_done(what);
+    read_register(ADDR_CS_DATA_LO, low);
+    read_register(ADDR_CS_DATA_HI, high);
+    value = {high, low};
+  endtask
+
+  task automatic window_write(input int call, input int word, input logic [63:0] value);
+    write_register(ADDR_CS_DATA_LO, value[31:0]);
+    write_register(ADDR_CS_DATA_HI, value[63:32]);
+    write_register(ADDR_CS_CTRL, {15'b0, 1'b1, 7'b0, word[2:0], call[5:0]});
+    wait_window_done("window write");
+  endtask
+
+  task automatic check_id();
+    logic [31:0] value;
+    read_register(ADDR_ID, value);
+    id_value = value;
+    lanes = value[3:0];
+    if (value[31:16] != 16'h4C44 || value[15:8] != 8'h01 || value[7:4] != 4'h0) begin
+      fail($sformatf("ID reads %08h", value));
+    end
+    if (lanes < 2 || lanes > 4) begin
+      fail($sformatf("ID gives LANES = %0d", lanes));
+    end
+  endtask
+
+  // RESET
+  task automatic check_outputs_low(input string when);
+    if (irq !== 1'b0 || spi_miso !== 1'b0 || host_clk !== 1'b0 || host_data !== 8'h00
+        || host_valid !== 1'b0 || host_sync !== 1'b0 || scan_out !== 5'b0) begin
+      fail($sformatf("outputs not low %s: irq %b miso %b host_clk %b data %h valid %b sync %b scan_out %b",
+                     when, irq, spi_miso, host_clk, host_data, host_valid, host_sync, scan_out));
+    end
+  endtask
+
+  // rst_n is held for three pcm_clk periods and eight clk cycles, beyond the
+  // 2 and 4 that the chip needs, and released off the clk edges.
+  task automatic assert_reset();
+    rst_n = 1'b0;
+    #1.0;
+    check_outputs_low("1 ns after rst_n fell");
+  endtask
+
+  task automatic release_reset();
+    #(6.0 * u_pcm.half_period + 8.0 * clk_period);
+    check_outputs_low("at the end of reset");
+    #0.3;
+    rst_n = 1'b1;
+    release_time = $realtime;
+    reset_model();
+    u_host.cut_allowed = 1'b0;
+  endtask
+
+  task automatic chip_reset(input realtime pcm_half_period);
+    u_pcm.stop();
+    u_pcm.half_period = pcm_half_period;
+    wait_until(u_spi.deselect_time + 10.0);
+    assert_reset();
+    release_reset();
+
+    // First access at the earliest time after the release.
+    wait_until(release_time + 1000.0);
+  endtask
+
+  // RECORD COMPARISON
+  typedef enum int {RECORDS_NONE, RECORDS_CASE, RECORDS_IDLE} record_mode_t;
+  record_mode_t record_mode;
+  int           record_index;             // next expected record of the case
+  int           record_failures;
+  bit           idle_seen [0:63];         // idle mode: a call has sent its first record
+  int           idle_last_call;
+  realtime      idle_last_time;
+
+  function automatic void check_idle_record(input logic [47:0] record, input realtime moment);
+    int call;
+    call = record[45:40];
+    if (!call_enable[call]) begin
+      fail($sformatf("record %012h of call %0d, which is not enabled", record, call));
+    end
+    if (record[46] || record[39:0] != 40'b0) begin
+      fail($sformatf("record %012h of call %0d is not the zero-input record", record, call));
+    end
+    if (record[47] == idle_seen[call]) begin
+      fail($sformatf("record %012h of call %0d has the first-symbol flag %b", record, call, record[47]));
+    end
+    idle_seen[call] = 1'b1;
+
+    // Records of one core frame leave in call order.
+    if (u_pcm.frames_started > 0 && idle_last_time > u_pcm.frame_starts[u_pcm.frames_started - 1] && call <= idle_last_call) begin
+      fail($sformatf("record of call %0d after call %0d in one frame", call, idle_last_call));
+    end
+    idle_last_call = call;
+    idle_last_time = moment;
+  endfunction
+
+  function automatic logic [47:0] prefix_mask(input int length);
+    return ~48'b0 << (48 - 8 * length);
+  endfunction
+
+  initial begin
+    logic [47:0] record;
+    realtime moment;
+    int length;
+    record_mode = RECORDS_NONE;
+    record_index = 0;
+    record_failures = 0;
+    forever begin
+      @(posedge clk);
+      while (u_host.records.size() > 0) begin
+        record = u_host.records.pop_front();
+        moment = u_host.record_times.pop_front();
+        case (record_mode)
+          RECORDS_CASE: begin
+            if (record_index >= record_count) begin
+              fail($sformatf("record %0d (%012h) beyond the %0d expected", record_index, record, record_count));
+            end else if (record != record_words[record_index]) begin
+              record_failures++;
+              fail($sformatf("record %0d at %0.3f ns: expected %012h, got %012h",
+                             record_index, moment, record_words[record_index], record));
+            end
+            record_index++;
+          end
+          RECORDS_IDLE: check_idle_record(record, moment);
+          default: fail($sformatf("record %012h while none is expected", record));
+        endcase
+      end
+      while (u_host.cut_records.size() > 0) begin
+        record = u_host.cut_records.pop_front();
+        length = u_host.cut_lengths.pop_front();
+        if (record_mode == RECORDS_CASE && record_index < record_count
+            && ((record ^ record_words[record_index]) & prefix_mask(length)) != 0) begin
+          fail($sformatf("record %0d cut after %0d bytes: %012h is no prefix of %012h",
+                         record_index, length, record, record_words[record_index]));
+        end
+      end
+    end
+  end
+
+  // CASE RUN
+  int      next_event;
+  int      next_check;
+  realtime frame_guard;                   // last issue time before a frame sync
+
+  task automatic configure_case();
+    logic [6:0] address;
+    for (int index = 0; index < config_count; index++) begin
+      address = config_words[index][38:32];
+      write_register(address, config_words[index][31:0]);
+      if (address == ADDR_CS_CTRL) begin
+        wait_window_done($sformatf("config write %0d", index));
+      end
+    end
+  endtask
+
+  task automatic begin_case();
+    if (case_lanes != 0 && case_lanes != lanes) begin
+      fail($sformatf("case %s is made for LANES = %0d, the chip has %0d", case_name, case_lanes, lanes));
+    end
+    configure_case();
+    for (int index = 0; index < case_frames * 32; index++) begin
+      u_pcm.slot_words[index] = pcm_words[index];
+    end
+    u_pcm.data_frames = case_frames;
+    next_event = 0;
+    next_check = 0;
+    record_index = 0;
+    record_failures = 0;
+    record_mode = RECORDS_CASE;
+    frame_guard = 16.0 * clk_period;
+    u_pcm.start(case_frames + 4);
+  endtask
+
+  function automatic realtime frame_start(input int frame);
+    return u_pcm.frame_starts[0] + frame * u_pcm.frame_period();
+  endfunction
+
+  // An access that lands at the core after the next frame sync belongs to the
+  // next frame, which would make the case's expectations wrong.
+  task automatic check_in_frame(input int frame, input realtime issued, input string what);
+    if (issued > frame_start(frame + 1) - frame_guard) begin
+      fail($sformatf("%s of frame %0d issued %0.0f ns after the frame sync that ends it",
+                     what, frame, issued - frame_start(frame + 1)));
+    end
+  endtask
+
+  task automatic case_events(input int frame);
+    logic [6:0] address;
+    while (next_event < event_count && event_words[next_event][55:40] < frame) begin
+      fail($sformatf("event %0d of frame %0d was not sent", next_event, event_words[next_event][55:40]));
+      next_event++;
+    end
+    while (next_event < event_count && event_words[next_event][55:40] == frame) begin
+      address = event_words[next_event][38:32];
+      write_register(address, event_words[next_event][31:0]);
+      check_in_frame(frame, u_spi.edge_times[40], $sformatf("event %0d", next_event));
+      if (address == ADDR_CS_CTRL) begin
+        wait_window_done($sformatf("event %0d", next_event));
+      end
+      next_event++;
+    end
+  endtask
+
+  task automatic case_checks(input int frame);
+    logic [63:0] value;
+    while (next_check < check_count && check_words[next_check][95:80] < frame) begin
+      fail($sformatf("check %0d of frame %0d was not made", next_check, check_words[next_check][95:80]));
+      next_check++;
+    end
+    while (next_check < check_count && check_words[next_check][95:80] == frame) begin
+      write_register(ADDR_CS_CTRL, {23'b0, check_words[next_check][66:64], check_words[next_check][77:72]});
+      check_in_frame(frame, u_spi.edge_times[40], $sformatf("check %0d", next_check));
+      wait_window_done($sformatf("check %0d", next_check));
+      read_register(ADDR_CS_DATA_LO, value[31:0]);
+      read_register(ADDR_CS_DATA_HI, value[63:32]);
+      if (value != check_words[next_check][63:0]) begin
+        fail($sformatf("check %0d, frame %0d, call %0d, word %0d: expected %016h, got %016h",
+                       next_check, frame, check_words[next_check][79:72], check_words[next_check][71:64],
+                       check_words[next_check][63:0], value));
+      end
+      next_check++;
+    end
+  endtask
+
+  // Work of one PCM frame
+  task automatic case_frame(input int frame);
+    realtime start;
+    wait (u_pcm.frames_started > frame);
+    start = frame_start(frame);
+    if (next_event < event_count && event_words[next_event][55:40] <= frame) begin
+      wait_until(start + u_pcm.frame_period() / 4.0);
+      case_events(frame);
+    end
+    if (next_check < check_count && check_words[next_check][95:80] <= frame) begin
+      wait_until(start + u_pcm.frame_period() / 2.0);
+      case_checks(frame);
+    end
+    frame_hook(frame);
+  endtask
+
+  function automatic int last_scheduled_frame();
+    int last;
+    last = case_frames - 1;
+    if (event_count > 0 && event_words[event_count - 1][55:40] > last) begin
+      last = event_words[event_count - 1][55:40];
+    end
+    if (check_count > 0 && check_words[check_count - 1][95:80] > last) begin
+      last = check_words[check_count - 1][95:80];
+    end
+    return last;
+  endfunction
+
+  // End of a case
+  task automatic finish_case();
+    logic [63:0] value;
+    logic [31:0] status;
+    realtime deadline;
+    forever begin
+      if (record_index >= record_count) begin
+        break;
+      end
+      if (u_pcm.frames_started >= case_frames + 4) begin
+        deadline = u_pcm.frame_starts[case_frames + 3] + u_pcm.frame_period();
+        if ($realtime > deadline) begin
+          break;
+        end
+      end
+      @(posedge host_clk);
+    end
+    u_pcm.stop();
+    if (record_index < record_count) begin
+      fail($sformatf("case %s: %0d of %0d records arrived, next expected %012h",
+                     case_name, record_index, record_count, record_words[record_index]));
+    end
+
+    // A window read queued now is performed at the end of the core frame.
+    window_read(0, 0, value, "end of case");
+    #(200.0 * clk_period);
+    if (u_host.records.size() != 0 || host_valid) begin
+      fail($sformatf("case %s: records after the last expected one", case_name));
+    end
+    read_register(ADDR_STATUS, status);
+    if (status[OVERRUN] || status[HOST_OVERFLOW]) begin
+      fail($sformatf("case %s: STATUS %08h at the end", case_name, status));
+    end
+    record_mode = RECORDS_NONE;
+  endtask
+
+  task automatic run_case(input string name, input bit reset_first);
+    if (reset_first) begin
+      chip_reset(case_half_period);
+      check_id();
+    end
+    begin_case();
+    for (int frame = 0; frame <= last_scheduled_frame(); frame++) begin
+      case_frame(frame);
+    end
+    finish_case();
+    $display("%t case %s: %0d records, %0d mismatches", $realtime, name, record_index, record_failures);
+  endtask
+
+  // TEST HOOKS
+  typedef enum int {HOOK_NONE, HOOK_SWEEP, HOOK_CUTS} hook_t;
+  hook_t hook;
+
+  task automatic frame_hook(input int frame);
+    case (hook)
+      HOOK_SWEEP: sweep_frame(frame);
+      HOOK_CUTS: cut_frames(frame);
+      default: ;
+    endcase
+  endtask
+
+  // WINDOW WRITE SWEEP
+  // The host word 0 of one call is written again with its current value, so
+  // the case's records must not change. The CS_CTRL write lands a stepped
+  // number of clk cycles after the frame sync, one offset a frame, across the
+  // end of the core frame where that call's finishing work, the tail and the
+  // queued window access lie.
+  localparam int SWEEP_WIDTH = 80;
+  int sweep_call;
+  int sweep_base;
+  bit sweep_done [0:SWEEP_WIDTH-1];
+  int sweep_next;
+
+  function automatic int sweep_covered();
+    int covered;
+    covered = 0;
+    for (int offset = 0; offset < SWEEP_WIDTH; offset++) begin
+      covered += sweep_done[offset];
+    end
+    return covered;
+  endfunction
+
+  task automatic sweep_frame(input int frame);
+    realtime target;
+    realtime launch;
+    logic [63:0] word;
+    logic [31:0] value;
+    int done;
+    int offset;
+    if (frame + 1 >= case_frames || sweep_next >= SWEEP_WIDTH) begin
+      return;
+    end
+
+    // The data is loaded in this frame, the CS_CTRL edge lands in the next.
+    target = frame_start(frame + 1) + (sweep_base + sweep_next + 0.5) * clk_period;
+    launch = target - 50.0 - 39.0 * 100.0 - 2.0 * (WRITE_EDGES * 100.0 + 300.0) - 200.0;
+    if ($realtime > launch) begin
+      return;
+    end
+    wait_until(launch);
+    word = host_words[sweep_call * 2];
+    write_register(ADDR_CS_DATA_LO, word[31:0]);
+    write_register(ADDR_CS_DATA_HI, word[63:32]);
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = target;
+    spi_frame(1'b0, ADDR_CS_CTRL, {15'b0, 1'b1, 7'b0, 3'd0, sweep_call[5:0]}, WRITE_EDGES, 40, '0, '0, "sweep write", value, done);
+    u_spi.hold_until = 0.0;
+    offset = $rtoi((u_spi.edge_times[40] - frame_start(frame + 1)) / clk_period) - sweep_base;
+    if (offset >= 0 && offset < SWEEP_WIDTH) begin
+      sweep_done[offset] = 1'b1;
+    end
+    sweep_next++;
+    wait_window_done("sweep write");
+  endtask
+
+  // The window case keeps the SPI bus busy from a quarter into each frame
+  // until after the next frame sync, where its short core frame lies, so the
+  // sweep runs on a one-call case whose checks leave most frame starts free.
+  localparam string SWEEP_CASE = "eq_single";
+
+  task automatic test_window();
+    logic [31:0] longest;
+    int passes;
+    hook = HOOK_NONE;
+    watchdog_ns = 60.0e6;
+    if (!load_case("window")) begin
+      return;
+    end
+    run_case("window", 1'b1);
+
+    if (!load_case(SWEEP_CASE)) begin
+      return;
+    end
+    run_case(SWEEP_CASE, 1'b1);
+    read_register(ADDR_MAX_FRAME_CYCLES, longest);
+    sweep_call = -1;
+    for (int call = 63; call >= 0; call--) begin
+      if (sweep_call < 0 && call_enable[call] && host_known[call * 2]) begin
+        sweep_call = call;
+      end
+    end
+    if (sweep_call < 0) begin
+      fail("window sweep: no enabled call has a known host word 0");
+      return;
+    end
+    sweep_base = longest[15:0] - 56;
+    if (sweep_base < 16) begin
+      sweep_base = 16;
+    end
+    for (int offset = 0; offset < SWEEP_WIDTH; offset++) begin
+      sweep_done[offset] = 1'b0;
+    end
+    sweep_next = 0;
+    $display("%t window sweep on %s: call %0d, offsets %0d to %0d clk cycles after the frame sync",
+             $realtime, SWEEP_CASE, sweep_call, sweep_base, sweep_base + SWEEP_WIDTH - 1);
+
+    passes = 0;
+    hook = HOOK_SWEEP;
+    while (sweep_next < SWEEP_WIDTH && passes < 8) begin
+      run_case(SWEEP_CASE, 1'b1);
+      passes++;
+    end
+    hook = HOOK_NONE;
+    $display("%t window sweep: %0d of %0d offsets in %0d passes", $realtime, sweep_covered(), SWEEP_WIDTH, passes);
+    if (sweep_covered() < SWEEP_WIDTH) begin
+      fail($sformatf("window sweep reached %0d of %0d offsets", sweep_covered(), SWEEP_WIDTH));
+    end
+  endtask
+
+  // CUT FRAMES
+  // Each step raises spi_cs_n at a chosen edge, then makes a full access in
+  // the first frame allowed after it. IRQ_EN holds the value that tells
+  // whether a cut write was performed.
+  int cut_step;
+
+  task automatic cut_step_run(input int step);
+    logic [31:0] value;
+    int done;
+    case (step)
+      0: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_000B, 48, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_000B, '1, "full write");
+      end
+      1: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0000, 4, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_000B, '1, "write cut in the command");
+      end
+      2: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0000, 8, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_000B, '1, "write cut after the command");
+      end
+      3: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0000, 24, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_000B, '1, "write cut in the data");
+      end
+      4: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0000, 39, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_000B, '1, "write cut before its last bit");
+      end
+      5: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0001, 40, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0001, '1, "write of 40 edges");
+      end
+      6: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0002, 44, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0002, '1, "write cut in byte 5");
+      end
+      7: begin
+        spi_frame(1'b1, ADDR_ID, '0, 4, 0, id_value, '1, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0002, '1, "read cut in the command");
+      end
+      8: begin
+        spi_frame(1'b1, ADDR_CALL_EN_LO, '0, 8, 0, call_enable[31:0], '1, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_LAW_LO, law[31:0], '1, "read cut after the command");
+      end
+      9: begin
+        spi_frame(1'b1, ADDR_LAW_HI, '0, 12, 0, law[63:32], '1, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_CALL_EN_HI, call_enable[63:32], '1, "read cut in the status byte");
+      end
+      10: begin
+        spi_frame(1'b1, ADDR_ID, '0, 30, 0, id_value, '1, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0002, '1, "read cut in the data");
+      end
+      11: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0000, 1, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_ID, id_value, '1, "write cut after one edge");
+      end
+      12: begin
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0003, 64, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0003, '1, "write of 64 edges");
+      end
+      13: begin
+        spi_frame(1'b1, ADDR_ID, '0, 64, 0, id_value, '1, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0003, '1, "read of 64 edges");
+      end
+      14: begin
+        spi_frame(1'b1, ADDR_CALL_EN_LO, '0, 16, 0, call_enable[31:0], '1, $sformatf("cut step %0d", step), value, done);
+        spi_frame(1'b0, ADDR_IRQ_EN, 32'h0000_0000, 48, 0, '0, '0, $sformatf("cut step %0d", step), value, done);
+        check_register(ADDR_IRQ_EN, 32'h0000_0000, '1, "write after a read cut at its data edge");
+      end
+      default: ;
+    endcase
+  endtask
+
+  localparam int CUT_STEPS = 15;
+  localparam string CUT_CASE = "lanes_any";
+
+  // Steps fit between the case's own accesses while its slot data is sent.
+  task automatic cut_frames(input int frame);
+    realtime step_time;
+    realtime limit;
+    limit = frame_start(case_frames);
+    if (next_event < event_count) begin
+      limit = frame_start(event_words[next_event][55:40]) + u_pcm.frame_period() / 4.0;
+    end
+    if (next_check < check_count && frame_start(check_words[next_check][95:80]) + u_pcm.frame_period() / 2.0 < limit) begin
+      limit = frame_start(check_words[next_check][95:80]) + u_pcm.frame_period() / 2.0;
+    end
+    forever begin
+      step_time = 3.0 * (64.0 * 100.0 + 350.0);
+      if (cut_step >= CUT_STEPS || $realtime + step_time > limit) begin
+        break;
+      end
+      cut_step_run(cut_step);
+      cut_step++;
+    end
+  endtask
+
+  task automatic test_cs_framing();
+    if (!load_case(CUT_CASE)) begin
+      return;
+    end
+    watchdog_ns = 4.0 * (case_frames + 8) * 512.0 * case_half_period + 4.0e6;
+    cut_step = 0;
+    hook = HOOK_CUTS;
+    run_case(CUT_CASE, 1'b1);
+    hook = HOOK_NONE;
+    if (cut_step < CUT_STEPS) begin
+      fail($sformatf("cs_framing: %0d of %0d steps made during the case", cut_step, CUT_STEPS));
+    end
+  endtask
+
+  // TRAFFIC FOR RESETS
+  // The case runs until records flow. Its checks in the frames that the
+  // interruption leaves out are made in the full replay that follows, and it
+  // may have no event there, since the records before the reset would change.
+  localparam string TRAFFIC_CASE = "lanes_any";
+  task automatic traffic_until_records(input int wanted, output int frame);
+    begin_case();
+    frame = 0;
+    while (record_index < wanted) begin
+      case_frame(frame);
+      frame++;
+      if (frame > case_frames) begin
+        fail($sformatf("case %s: fewer than %0d records before frame %0d", case_name, wanted, frame));
+        return;
+      end
+    end
+    if (next_event < event_count && event_words[next_event][55:40] <= frame + 3) begin
+      fail($sformatf("case %s has events in frames that the interruption skips", case_name));
+    end
+  endtask
+
+  // Hold an SPI frame at edge hold_edge until release, in the background.
+  bit held_frame_done;
+  logic [31:0] held_value;
+  int held_edges;
+
+  task automatic start_held_frame(input bit read, input logic [6:0] address, input logic [31:0] data,
+                                  input int edges, input int hold_edge, input logic [31:0] expected);
+    held_frame_done = 1'b0;
+    u_spi.hold_release = 1'b0;
+    u_spi.abort_frame = 1'b0;
+    u_spi.hold_until = 0.0;
+    fork
+      begin
+        spi_frame(read, address, data, edges, hold_edge, expected, '1, "held frame", held_value, held_edges);
+        held_frame_done = 1'b1;
+      end
+    join_none
+    wait (u_spi.held);
+  endtask
+
+  task automatic end_held_frame();
+    wait (held_frame_done);
+    u_spi.hold_release = 1'b1;
+    u_spi.abort_frame = 1'b0;
+    u_spi.hold_until = 0.0;
+  endtask
+
+  // RESET TEST
+  task automatic test_rst_n();
+    int frame;
+    int starts;
+    logic [31:0] value;
+    if (!load_case(TRAFFIC_CASE)) begin
+      return;
+    end
+    watchdog_ns = 3.0 * (case_frames + 8) * 512.0 * case_half_period + 4.0e6;
+    hook = HOOK_NONE;
+    chip_reset(case_half_period);
+    check_id();
+    traffic_until_records(2, frame);
+
+    // rst_n falls three host_clk cycles into a record, while an SPI read is
+    // held at its 20th edge.
+    start_held_frame(1'b1, ADDR_CALL_EN_LO, '0, READ_EDGES, 20, call_enable[31:0]);
+    starts = u_host.record_starts;
+    wait (u_host.record_starts > starts);
+    wait_until(u_host.record_start_time + 12.0 * clk_period + 3.3);
+    assert_reset();
+    u_pcm.stop();
+    #20.0;
+    u_spi.abort_frame = 1'b1;
+    end_held_frame();
+    if (held_edges != 19) begin
+      fail($sformatf("held SPI frame made %0d edges", held_edges));
+    end
+    repeat (4) begin
+      @(posedge clk);
+      check_outputs_low("during rst_n");
+    end
+    record_mode = RECORDS_NONE;
+    release_reset();
+
+    // Earliest access after the release
+    wait_until(release_time + 1000.0);
+    write_register(ADDR_IRQ_EN, 32'h0000_0003);
+    if (u_spi.select_time - release_time > 1000.001) begin
+      fail("first access after rst_n not at 1 us");
+    end
+    check_register(ADDR_IRQ_EN, 32'h0000_0003, '1, "first write after rst_n");
+    check_register(ADDR_CALL_EN_LO, 32'h0, '1, "CALL_EN_LO after rst_n");
+    check_register(ADDR_CALL_EN_HI, 32'h0, '1, "CALL_EN_HI after rst_n");
+    check_register(ADDR_LAW_LO, 32'h0, '1, "LAW_LO after rst_n");
+    check_register(ADDR_LAW_HI, 32'h0, '1, "LAW_HI after rst_n");
+    check_register(ADDR_STATUS, 32'h0, '1, "STATUS after rst_n");
+    check_register(ADDR_MAX_FRAME_CYCLES, 32'h0, '1, "MAX_FRAME_CYCLES after rst_n");
+    write_register(ADDR_IRQ_EN, 32'h0);
+    check_id();
+
+    // Replay from frame 0
+    run_case(TRAFFIC_CASE, 1'b0);
+  endtask
+
+  // SOFT RESET TEST
+  // The CTRL write is held at its 40th edge until a record has started, then
+  // issued on a chosen clk phase of host_clk. The soft reset comes some cycles
+  // after the write, so if it misses that record, later attempts aim at the
+  // next record of the burst, each 12 cycles earlier, since a replay repeats
+  // the same timing. A cut gives the delay, which later aims use.
+  realtime soft_reset_delay;                // clk cycles from the 40th edge to the first dropped byte
+  bit      delay_known;
+  bit      cut_checked;
+  bit      cut_seen;
+
+  task automatic soft_reset_in_record(input int phase, input int attempt, output bit cut);
+    int starts;
+    int cuts;
+    int advance;
+    realtime first;
+    realtime second;
+    realtime predicted;
+    realtime issue_time;
+    realtime issued;
+    start_held_frame(1'b0, ADDR_CTRL, 32'h0000_0001, WRITE_EDGES, 40, '0);
+    starts = u_host.record_starts;
+    wait (u_host.record_starts > starts);
+    first = u_host.record_start_time;
+    second = first;
+    if (attempt > 0) begin
+      forever begin
+        starts = u_host.record_starts;
+        wait (u_host.record_starts > starts);
+        second = u_host.record_start_time;
+        if (second - first < 200.0 * clk_period) begin
+          break;
+        end
+        first = second;
+      end
+    end
+
+    // Record start times are those of the host_clk rise that samples byte 0,
+    // which the chip drives three clk cycles earlier.
+    if (attempt == 0) begin
+      predicted = second;
+      advance = 0;
+    end else begin
+      predicted = 2.0 * second - first;
+      if (delay_known) begin
+        advance = 4 * $rtoi($floor((soft_reset_delay - 8.0) / 4.0 + 0.5));
+      end else begin
+        advance = 12 * attempt;
+      end
+    end
+    issue_time = predicted - 3.0 * clk_period + (phase + 0.5 - advance) * clk_period;
+    if (issue_time < $realtime) begin
+      issue_time = second + (phase + 0.5) * clk_period;
+    end
+    u_spi.hold_until = issue_time;
+    u_host.cut_allowed = 1'b1;
+    cuts = u_host.cut_count;
+    u_spi.hold_release = 1'b1;
+    end_held_frame();
+    issued = u_spi.edge_times[40];
+    u_pcm.stop();
+    reset_model();
+
+    // The record in progress must be cut, with the pins kept in time, while
+    // the first read follows the CTRL write as early as the bus allows.
+    cut_checked = 1'b0;
+    fork
+      begin
+        #(40.0 * clk_period);
+        if (host_valid) begin
+          fail($sformatf("soft reset at phase %0d: host_valid still high", phase));
+        end
+        cut_seen = (u_host.cut_count == cuts + 1);
+        cut_checked = 1'b1;
+      end
+    join_none
+    check_register(ADDR_IRQ_EN, 32'h0, '1, "IRQ_EN after soft reset");
+    check_register(ADDR_CALL_EN_LO, 32'h0, '1, "CALL_EN_LO after soft reset");
+    check_register(ADDR_LAW_LO, 32'h0, '1, "LAW_LO after soft reset");
+    check_register(ADDR_STATUS, 32'h0, '1, "STATUS after soft reset");
+    wait (cut_checked);
+    cut = cut_seen;
+    if (cut) begin
+      delay_known = 1'b1;
+      soft_reset_delay = (predicted - 3.0 * clk_period + 4.0 * u_host.last_cut_length * clk_period
+                          - issued) / clk_period;
+      $display("%t soft reset at clk phase %0d of host_clk cut record %0d after %0d bytes, within %0.1f cycles of the write",
+               $realtime, phase, record_index, u_host.last_cut_length, soft_reset_delay);
+    end else begin
+      $display("%t soft reset at clk phase %0d of host_clk, attempt %0d, fell between records", $realtime, phase, attempt);
+    end
+    #(60.0 * clk_period);
+    u_host.cut_allowed = 1'b0;
+    record_mode = RECORDS_NONE;
+  endtask
+
+  task automatic test_soft_reset();
+    int frame;
+    bit cut;
+    if (!load_case(TRAFFIC_CASE)) begin
+      return;
+    end
+    watchdog_ns = 20.0 * (case_frames + 8) * 512.0 * case_half_period + 8.0e6;
+    hook = HOOK_NONE;
+    soft_reset_delay = 0.0;
+    delay_known = 1'b0;
+    chip_reset(case_half_period);
+    check_id();
+
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        traffic_until_records(2, frame);
+
+        // One access before the soft reset, then two
+        if (phase == 0) begin
+          write_register(ADDR_IRQ_EN, 32'h0000_0003);
+        end else if (phase == 1) begin
+          write_register(ADDR_IRQ_EN, 32'h0000_0001);
+          check_register(ADDR_IRQ_EN, 32'h0000_0001, '1, "IRQ_EN before soft reset");
+        end
+        soft_reset_in_record(phase, attempt, cut);
+        if (cut) begin
+          break;
+        end
+      end
+      if (!cut) begin
+        fail($sformatf("no soft reset at clk phase %0d fell inside a record in four attempts", phase));
+      end
+    end
+
+    run_case(TRAFFIC_CASE, 1'b0);
+  endtask
+
+  // SPI READ TEST
+  // Twelve calls run on idle mu-law codes (all samples 0) with the predictor
+  // step at 0, so their records are known without the model: soft symbol 0,
+  // decision 0 and the first-symbol flag on each call's first record. Call 17
+  // is activated and disabled again, so its state is known word for word.
+  localparam int PARKED_CALL = 17;
+  localparam int READ_FRAMES = 36;
+  localparam realtime READ_HALF_PERIOD = 87.890625;   // 45 us frames
+  int read_calls [0:11] = '{0, 5, 10, 21, 26, 31, 32, 38, 43, 50, 57, 63};
+
+  function automatic logic [63:0] read_call_word0(input int index);
+    logic [63:0] word;
+    word = '0;
+    word[8:0] = (index * 43) % 481;       // bulk_delay
+    word[12:9] = 4'd11;                   // near_shift
+    word[16:13] = 4'd12;                  // far_shift
+    word[20:17] = 4'd7;                   // loop_k1
+    word[24:21] = 4'd11;                  // loop_k2
+    word[28:25] = 4'd13;                  // eq_shift
+    word[32:29] = 4'd0;                   // np_shift
+    word[36:33] = 4'(6 + index % 5);      // slicer_shift
+    word[39:37] = 3'(index % 8);          // slicer_levels
+    word[63:40] = 24'hABCDEF;             // not a host field
+    return word;
+  endfunction
+
+  function automatic logic [63:0] expected_window(input int call, input int word);
+    if (word == 0) begin
+      return host_words[call * 2];
+    end
+    if (word == 1 && call == PARKED_CALL) begin
+      return host_words[call * 2 + 1];
+    end
+    if (word == 2 && call == PARKED_CALL) begin
+      return 64'h0000_0000_0000_0008;     // A-law 0xD5
+    end
+    return 64'h0;
+  endfunction
+
+  function automatic logic [31:0] expected_register(input logic [6:0] address, input int frame, input bit busy);
+    case (address)
+      ADDR_ID: return id_value;
+      ADDR_STATUS: return {frame[15:0], 12'b0, cs_done && !busy, busy, 2'b00};
+      ADDR_CALL_EN_LO: return call_enable[31:0];
+      ADDR_CALL_EN_HI: return call_enable[63:32];
+      ADDR_LAW_LO: return law[31:0];
+      ADDR_LAW_HI: return law[63:32];
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic test_spi_read();
+    logic [6:0] targets [0:5] = '{ADDR_ID, ADDR_STATUS, ADDR_CALL_EN_LO, ADDR_CALL_EN_HI, ADDR_LAW_LO, ADDR_LAW_HI};
+    logic [63:0] value;
+    logic [63:0] enables;
+    logic [31:0] register_value;
+    logic [31:0] last_cycles;
+    logic [31:0] longest;
+    int window_calls [0:3] = '{PARKED_CALL, 0, 38, 63};
+    int call;
+    int word;
+    int done;
+    int frame_cycles;
+    int starts;
+    int skipped;
+    realtime start;
+    realtime target;
+    hook = HOOK_NONE;
+    case_name = "spi_read";
+
+    // Idle chip
+    chip_reset(READ_HALF_PERIOD);
+    watchdog_ns = (READ_FRAMES + 10) * 512.0 * READ_HALF_PERIOD + 2.0e6;
+    check_id();
+    check_register(ADDR_CTRL, 32'h0, '1, "CTRL");
+    check_register(7'h0D, 32'h0, '1, "unlisted 0x0D");
+    check_register(7'h40, 32'h0, '1, "unlisted 0x40");
+    check_register(7'h7F, 32'h0, '1, "unlisted 0x7F");
+    write_register(ADDR_IRQ_EN, 32'hFFFF_FFFF);
+    check_register(ADDR_IRQ_EN, 32'h0000_000B, '1, "IRQ_EN reserved bits");
+    write_register(ADDR_IRQ_EN, 32'h0);
+    check_register(ADDR_LAST_FRAME_CYCLES, 32'h0, '1, "LAST_FRAME_CYCLES after reset");
+
+    // Calls and laws
+    enables = '0;
+    for (int index = 0; index < 12; index++) begin
+      window_write(read_calls[index], 0, read_call_word0(index));
+      enables[read_calls[index]] = 1'b1;
+    end
+    window_write(PARKED_CALL, 0, read_call_word0(3) ^ 64'h0000_0012_3456_789A);
+    window_write(PARKED_CALL, 1, 64'h1234_5678_2AA3_0E38);
+    write_register(ADDR_LAW_LO, (32'h5A00_8000 | (32'h1 << PARKED_CALL)) & ~enables[31:0]);
+    write_register(ADDR_LAW_HI, 32'h0F00_00F0 & ~enables[63:32]);
+    write_register(ADDR_CALL_EN_LO, 32'h1 << PARKED_CALL);
+    write_register(ADDR_CALL_EN_LO, enables[31:0]);
+    write_register(ADDR_CALL_EN_HI, enables[63:32]);
+    check_register(ADDR_CALL_EN_LO, enables[31:0], '1, "CALL_EN_LO");
+    check_register(ADDR_LAW_HI, law[63:32], '1, "LAW_HI");
+    window_read(PARKED_CALL, 3, value, "parked call");
+    if (value != 64'h0) begin
+      fail($sformatf("parked call word 3 after activation: %016h", value));
+    end
+
+    for (int index = 0; index < 64; index++) begin
+      idle_seen[index] = 1'b0;
+    end
+    idle_last_call = -1;
+    idle_last_time = 0.0;
+    record_mode = RECORDS_IDLE;
+    u_pcm.data_frames = 0;
+    u_pcm.start(0);
+
+    // The window access lands 40 to 110 cycles into the core frame and the
+    // register reads 210 to 245 and 750 to 785, so 36 frames cover every
+    // phase of a 72-cycle round.
+    for (int frame = 1; frame <= READ_FRAMES; frame++) begin
+      call = window_calls[frame % 4];
+      word = (call == PARKED_CALL) ? (frame / 4) % 8 : (frame / 4) % 3;
+      word = (call != PARKED_CALL && word == 1) ? 3 : word;
+      wait (u_pcm.frames_started > frame - 1);
+      start = frame_start(frame);
+      target = start + (40.0 + 2.0 * (frame - 1) + 0.5) * clk_period;
+      wait_until(target - 4200.0);
+      u_spi.hold_until = target;
+      spi_frame(1'b0, ADDR_CS_CTRL, {23'b0, word[2:0], call[5:0]}, WRITE_EDGES, 40, '0, '0, "spi_read window", register_value, done);
+      u_spi.hold_until = 0.0;
+      if (u_spi.edge_times[40] > target + 0.01) begin
+        fail($sformatf("spi_read frame %0d: window access late by %0.1f ns", frame, u_spi.edge_times[40] - target));
+      end
+
+      for (int read = 0; read < 2; read++) begin
+        target = start + ((read == 0 ? 210.0 : 750.0) + (frame - 1) + 0.5) * clk_period;
+        u_spi.hold_until = target;
+        spi_frame(1'b1, targets[(frame + 3 * read) % 6], '0, READ_EDGES, 8,
+                  expected_register(targets[(frame + 3 * read) % 6], frame, 1'b1), '1,
+                  $sformatf("spi_read frame %0d", frame), register_value, done);
+        u_spi.hold_until = 0.0;
+        if (u_spi.edge_times[8] > target + 0.01) begin
+          fail($sformatf("spi_read frame %0d: read %0d late by %0.1f ns", frame, read, u_spi.edge_times[8] - target));
+        end
+      end
+
+      wait_window_done("spi_read window");
+      read_register(ADDR_CS_DATA_LO, value[31:0]);
+      read_register(ADDR_CS_DATA_HI, value[63:32]);
+      if (value != expected_window(call, word)) begin
+        fail($sformatf("spi_read frame %0d: call %0d word %0d: expected %016h, got %016h",
+                       frame, call, word, expected_window(call, word), value));
+      end
+
+      // STATUS reads during the frame expect CS_BUSY, so the core frame must
+      // outlast the second read.
+      if (frame % 3 == 1) begin
+        read_register(ADDR_LAST_FRAME_CYCLES, last_cycles);
+        frame_cycles = $rtoi(u_pcm.frame_period() / clk_period);
+        if (last_cycles[31:16] != 0 || last_cycles == 0 || last_cycles > frame_cycles) begin
+          fail($sformatf("LAST_FRAME_CYCLES reads %08h", last_cycles));
+        end
+        if (last_cycles < 800 + frame) begin
+          fail($sformatf("core frame of %0d cycles is too short for the read sweep", last_cycles));
+        end
+      end
+    end
+
+    // A frame sync 32 bits into a frame meets a busy core, so that frame is
+    // skipped: OVERRUN is set and the frame count does not move, and the next
+    // frame sync starts a core frame again.
+    starts = u_pcm.frames_started;
+    wait (u_pcm.frames_started > starts);
+    u_pcm.short_bits = 32;
+    wait (u_pcm.frames_started > starts + 1);
+    skipped = 1;
+    #(u_pcm.frame_period() / 2.0);
+    check_register(ADDR_STATUS, {16'(u_pcm.frames_started - 1 - skipped), 16'h0009}, '1, "STATUS after a frame sync out of place");
+    write_register(ADDR_IRQ_EN, 32'h0000_0001);
+    #(20.0 * clk_period);
+    if (irq !== 1'b1) begin
+      fail("irq low with OVERRUN set and enabled");
+    end
+    write_register(ADDR_STATUS, 32'h0000_0001);
+    #(20.0 * clk_period);
+    if (irq !== 1'b0) begin
+      fail("irq high after OVERRUN was cleared");
+    end
+    write_register(ADDR_IRQ_EN, 32'h0);
+    starts = u_pcm.frames_started;
+    wait (u_pcm.frames_started > starts);
+    #(u_pcm.frame_period() / 2.0);
+    check_register(ADDR_STATUS, {16'(u_pcm.frames_started - 1 - skipped), 16'h0008}, '1, "STATUS a frame after the skipped one");
+    u_pcm.stop();
+
+    // CS_DONE interrupt
+    #(u_pcm.frame_period());
+    read_register(ADDR_MAX_FRAME_CYCLES, longest);
+    if (longest < last_cycles || longest[31:16] != 0) begin
+      fail($sformatf("MAX_FRAME_CYCLES %08h below LAST_FRAME_CYCLES %08h", longest, last_cycles));
+    end
+    write_register(ADDR_MAX_FRAME_CYCLES, 32'h0);
+    check_register(ADDR_MAX_FRAME_CYCLES, 32'h0, '1, "MAX_FRAME_CYCLES after a write");
+    check_register(ADDR_STATUS, {16'(u_pcm.frames_started - 1 - skipped), 16'h0008}, '1, "STATUS at the end");
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_EN at 0");
+    end
+    write_register(ADDR_IRQ_EN, 32'h0000_0008);
+    #(20.0 * clk_period);
+    if (irq !== 1'b1) begin
+      fail("irq low with CS_DONE set and enabled");
+    end
+    write_register(ADDR_STATUS, 32'h0000_0008);
+    #(20.0 * clk_period);
+    if (irq !== 1'b0) begin
+      fail("irq high after CS_DONE was cleared");
+    end
+    check_register(ADDR_STATUS, {16'(u_pcm.frames_started - 1 - skipped), 16'h0000}, '1, "STATUS after W1C");
+    write_register(ADDR_CS_CTRL, 32'hFFFF_FFFF);
+    wait_window_done("CS_CTRL write to word 7");
+    check_register(ADDR_CS_CTRL, 32'h0001_01FF, '1, "CS_CTRL reserved bits");
+    check_register(ADDR_IRQ_EN, 32'h0000_0008, '1, "IRQ_EN");
+    record_mode = RECORDS_NONE;
+    $display("%t spi_read: %0d frames, records checked against the zero-input pattern", $realtime, READ_FRAMES);
+  endtask
+
+  // PLAIN CASES
+  task automatic test_case(input string name);
+    if (!load_case(name)) begin
+      return;
+    end
+    watchdog_ns = 2.0 * (case_frames + 8) * 512.0 * case_half_period + config_count * 12000.0 + 2.0e6;
+    hook = HOOK_NONE;
+    run_case(name, 1'b1);
+  endtask
+
+  task automatic test_workload();
+    logic [31:0] longest;
+    test_case("workload");
+    if (failures != 0) begin
+      return;
+    end
+    read_register(ADDR_MAX_FRAME_CYCLES, longest);
+    check_id();
+    $display("FIGURE frame_cycles %0d", longest[15:0]);
+    $display("FIGURE lanes %0d", id_value[3:0]);
+  endtask
+
+  // MAIN
+  initial begin
+    failures = 0;
+    first_failure = "";
+    hook = HOOK_NONE;
+    for (int index = 0; index < 128; index++) begin
+      host_known[index] = 1'b0;
+      host_words[index] = '0;
+    end
+    reset_model();
+    $timeformat(-9, 3, " ns", 14);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+    end
+    #1.0;
+    case (test_name)
+      "workload": test_workload();
+      "rst_n": test_rst_n();
+      "soft_reset": test_soft_reset();
+      "cs_framing": test_cs_framing();
+      "window": test_window();
+      "spi_read": test_spi_read();
+      "eq_single", "bulk480", "reuse", "lanes_any": test_case(test_name);
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
