@@ -228,7 +228,7 @@ bits read 0.
    * - 0x01
      - ``CTRL``
      - W
-     - bit 0 ``SOFT_RESET``: writing 1 resets the core logic for 16 cycles;
+     - bit 0 ``SOFT_RESET``: writing 1 resets the core logic for 256 cycles;
        reads 0
    * - 0x02
      - ``STATUS``
@@ -376,5 +376,5 @@ Where requests meet
    * - Frame sync while the core is busy
      - the frame is skipped and ``OVERRUN`` set; the samples are still written
    * - ``CTRL.SOFT_RESET`` write
-     - acknowledged, then the core logic resets; every later access in the
-       next 16 cycles is refused
+     - acknowledged, then the core logic resets; every access that arrives in the
+       next 256 cycles is refused

@@ -76,8 +76,13 @@ Units
      - ``dp_core``, ``laoag_dp``
      - core netlist, pad ring
 
-``LANES`` is a parameter of ``dp_core`` from 2 to 4. Its default is set after
-the first synthesis to the value whose cell count comes nearest 32,000.
+``LANES`` is a parameter of ``dp_core`` from 2 to 4. It is set to 2, the value
+whose cell count comes nearest the planned 32,000: the first synthesis of the
+chip gave 57,159 cells at three lanes, and the core alone 47,463 at two and
+66,546 at four (runs record ``synth_first``). Each lane is about 8,900 cells,
+so no lane count reaches the planned size; the standard-cell area (0.90 mm2
+at three lanes) is as planned, but the cells are smaller on average than the
+plan assumed.
 
 Jobs and rounds
 ---------------
@@ -209,13 +214,16 @@ tail and while the core is idle. The core writes a call's new samples (the
 transmit sample and ``rx``) only after that call's echo finishing in the
 running frame, or at once if the call has no jobs in it. This keeps the far
 job's ring and the finishing's ``rx`` those of the frame being processed,
-whatever the lane count and the position of the call's jobs.
+whatever the lane count and the position of the call's jobs. A sample pair
+held for 96 cycles is written anyway, so the PCM port's queue never stalls;
+only a frame whose samples overtake their call by more than that (a PCM clock
+far above 2.048 MHz at two lanes) would be processed with the newer samples.
 
 The equalizer delay line holds 32 complex T/2 samples a call, two a word, in
 16 words at address ``16 * c + (m mod 32) / 2``. Sample ``m`` (counted from 0
 at the call's activation) is in the lower half (bits 31:0, real part in 15:0)
-when ``m`` is even. ``dl_pos`` in the call state holds ``m mod 32`` for the next
-sample. Only the lane that runs the eq job reads the delay line in a
+when ``m`` is even. The sequencer keeps each call's ring position ``dl_pos``,
+``m mod 32`` of the next sample, cleared at activation. Only the lane that runs the eq job reads the delay line in a
 round, and new samples are written in the frame tail.
 
 Memories
@@ -322,10 +330,6 @@ is written only by its owner.
      - ``t2_count`` (T/2 samples since activation, saturating at 63),
        ``sym_parity``
      - eq stage (tail)
-   * - 1
-     - 59:55
-     - ``dl_pos``: ring position of the next T/2 sample, ``m mod 32``
-     - eq stage (tail)
    * - 2
      - 15:0
      - ``rx``: the newest received sample
@@ -377,7 +381,7 @@ is written only by its owner.
        noise estimates, 10 bits
      - eq stage
 
-Unlisted bits read as 0. The fields come to 494 bits, within the 512 that a
+Unlisted bits read as 0. The fields come to 489 bits, within the 512 that a
 call owns. The SPI window writes only the host fields of words 0 and 1.
 
 Frame control
@@ -634,7 +638,7 @@ on ``clk`` and one on ``pcm_clk``. It resets every register in the chip.
      - everything
      - nothing is accepted; outputs low
    * - soft reset (``CTRL.SOFT_RESET``)
-     - the core logic behind the crossings, for 16 ``clk`` cycles
+     - the core logic behind the crossings, for 256 ``clk`` cycles (2.9 us)
      - PCM slots are dropped until the first frame sync after release; the
        host port drops ``host_valid`` on its next enable cycle and starts the
        next record with ``host_sync``; SPI accesses are answered as refused

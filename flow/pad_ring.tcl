@@ -43,14 +43,15 @@ while {[gets $pad_list line] >= 0} {
 close $pad_list
 
 # CORNERS
-# The corner cells are instances of the netlist, so they are placed here rather than made anew.
+# The corner cells have no logic, so they are made here rather than carried by the netlist.
+set corner_master [[ord::get_db] findMaster sg13g2_Corner]
 set far_corner [expr {$die - $row_start}]
 foreach {corner orient x y} [list \
   sw R0   $ring_offset $ring_offset \
   se MY   $far_corner  $ring_offset \
   ne R180 $far_corner  $far_corner \
   nw MX   $ring_offset $far_corner] {
-  set inst [$block findInst u_corner_$corner]
+  set inst [odb::dbInst_create $block $corner_master u_corner_$corner]
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM

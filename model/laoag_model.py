@@ -139,7 +139,6 @@ FIELDS = {
     "theta": (1, 32, 16, False),
     "t2_count": (1, 48, 6, False),
     "sym_parity": (1, 54, 1, False),
-    "dl_pos": (1, 55, 5, False),
     "rx": (2, 0, 16, True),
     "e_prev": (2, 16, 16, True),
     "phi": (2, 32, 16, True),
@@ -677,7 +676,6 @@ class Chip:
             spill0, spill1 = delay_line_push(call.line, call.pushes, (result.s_re, result.s_im),
                                              spill0)
             call.pushes += 1
-            set_field(words, "dl_pos", call.pushes % DELAY_LINE)
             set_field(words, "spill0_re", spill0[0])
             set_field(words, "spill0_im", spill0[1])
             set_field(words, "spill1_re", spill1[0])

@@ -1,4 +1,4 @@
-// Core-logic reset: the synchronized chip reset, or 16 cycles after a soft-reset request.
+// Core-logic reset: the synchronized chip reset, or 256 cycles after a soft-reset request.
 module core_reset (
   input  logic clk,
   input  logic rst_clk_n,
@@ -9,20 +9,20 @@ module core_reset (
   output logic core_rst_n
 );
 
-  logic [4:0] count;
+  logic [8:0] count;
   logic       core_rst_q;
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin
-      count <= 5'd0;
+      count <= 9'd0;
     end else if (soft_req) begin
-      count <= 5'd16;
-    end else if (count != 5'd0) begin
-      count <= count - 5'd1;
+      count <= 9'd256;
+    end else if (count != 9'd0) begin
+      count <= count - 9'd1;
     end
   end
 
-  assign soft_active = (count != 5'd0);
+  assign soft_active = (count != 9'd0);
 
   always_ff @(posedge clk or negedge rst_clk_n) begin
     if (!rst_clk_n) begin

@@ -1,6 +1,6 @@
 // Core of the data pump: clocking and resets, periphery, sequencer, lanes, stages and memories.
 module dp_core #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic       clk,
   input  logic       rst_n,
