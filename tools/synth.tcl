@@ -45,18 +45,13 @@ set parameters {}
 foreach setting $env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $setting
 }
-# The corner cell has no Liberty view and the kit's Verilog gives the pads other port
-# directions than their Liberty, so the corner is declared here as a black box.
-set boxes [open $out_dir/corner_box.v w]
-puts $boxes "module sg13g2_Corner (inout iovdd, inout iovss, inout vdd, inout vss);\nendmodule"
-close $boxes
-read_rtl -top $top {*}$parameters -blackbox sg13g2_Corner {*}$env(SYNTH_RTL) $out_dir/corner_box.v
+read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 link_design $top
 
-# Instantiated clock gates stay even where their enable is constant, and every pad and corner
-# stays even where nothing reads it (scan inputs before stitching).
+# Instantiated clock gates stay even where their enable is constant, and every pad stays even
+# where nothing reads it (scan inputs before stitching).
 set_dont_touch [get_cells -hierarchical -filter {ref_name == sg13g2_slgcp_1} *]
-set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad* || ref_name == sg13g2_Corner} *]
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*} *]
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
