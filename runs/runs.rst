@@ -108,3 +108,11 @@ notes), the others with the SDC's 5% derates alone.
      - 0.100
      - not routed
      - 5,337,626
+   * - ``place_two_lanes`` (aim)
+     - first repair after global placement
+     - -0.138
+     - -1.371
+     - -0.823
+     - 0.099
+     - not routed
+     - 5,183,692
