@@ -110,7 +110,9 @@ first. Every PCM input changes within 200 ns after a rising edge of ``pcm_clk``
 and is sampled at the next rising edge. ``pcm_fs`` is high for one bit time,
 and is sampled high at the same edge as bit 7 of slot 0 of the frame. The port
 counts bits from each sampled frame sync, so a frame sync out of place simply
-starts a new frame. Until the first frame sync after a reset of the ``pcm_clk``
+starts a new frame. The frame it cuts short is still reported to the core and
+processed, with the old samples of the slots it did not complete. A frame
+that runs past 256 bits captures nothing after slot 31. Until the first frame sync after a reset of the ``pcm_clk``
 domain, nothing is captured.
 
 A slot's four codes (``pcm_rx[h]`` and ``pcm_tx[h]`` of both highways) are
@@ -135,7 +137,9 @@ in ``clk`` cycles is about ``72 * rounds + 8 * active_calls + 100``, where
 ``rounds`` follows from the job list (*Laoag-DP design specification*, jobs and
 rounds). With all 64 calls active this is within 7,200 cycles at three lanes,
 and within the 10,937-cycle frame at two. A frame sync that arrives while the
-core is busy skips that frame and sets ``STATUS.OVERRUN``. A bench may run
+core is busy skips that frame and sets ``STATUS.OVERRUN``. One that arrives
+while the core performs an activation or window access between frames waits
+for that work and is not an overrun. A bench may run
 ``pcm_clk`` faster than 2.048 MHz when few calls are active, as long as each
 frame is longer than the core's frame.
 
@@ -206,7 +210,9 @@ when a soft reset starts, is refused: a write does nothing, and a read returns
 an access that was answered. The answer to a write is seen by the SPI side in
 the next frame's first eight edges, so ``LAST_REFUSED`` after a write tells
 whether that write was performed. A rising ``spi_cs_n`` cancels nothing that was
-issued, and a request is answered exactly once.
+issued, and a request is answered exactly once. A frame cut before its issue
+edge issues nothing and leaves ``LAST_REFUSED`` as it was; a read cut after its
+issue edge is answered as usual, and ``LAST_REFUSED`` follows that answer.
 
 Registers
 ---------
@@ -322,7 +328,8 @@ samples it.
 
 A record is six bytes, sent on six consecutive ``host_clk`` cycles with
 ``host_valid`` high and ``host_sync`` high on the first byte. ``host_valid`` is
-low between records.
+low for at least one ``host_clk`` cycle between records, and ``host_data``
+holds its last byte then.
 
 .. list-table::
    :header-rows: 1
