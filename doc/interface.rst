@@ -186,7 +186,8 @@ Status byte:
      - Meaning
    * - 7
      - ``CORE_READY``
-     - the core logic was out of reset at the command's last bit
+     - the core logic was out of reset about two ``spi_sck`` periods before
+       the command's last bit (the state is synchronized on ``spi_sck``)
    * - 6
      - ``LAST_REFUSED``
      - the previous access of this SPI port was refused or got no answer

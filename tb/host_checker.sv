@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module host_checker (
+  input logic       clk,                  // the bench's core clock, for the cycle checks
   input logic       rst_n,
   input logic       host_clk,
   input logic [7:0] host_data,
@@ -30,6 +31,7 @@ module host_checker (
   realtime last_change;
   bit      clock_seen;                    // a full host_clk cycle since reset
   bit      reset_seen;                    // rst_n was low since the last rise
+  bit      period_changed;                // the clk period changed since the last rise
 
   // RECORD STATE
   logic [47:0] assembly;
@@ -50,6 +52,7 @@ module host_checker (
     last_change = 0.0;
     clock_seen = 1'b0;
     reset_seen = 1'b1;
+    period_changed = 1'b0;
     assembly = '0;
     assembled = 0;
     previous_valid = 1'b0;
@@ -72,6 +75,12 @@ module host_checker (
     end
   endfunction
 
+  // Pulse widths are not judged across a change of the clk period.
+  function automatic void clock_changed(input realtime period);
+    clk_period = period;
+    period_changed = 1'b1;
+  endfunction
+
   // RESET
   always @(negedge rst_n) begin
     reset_seen = 1'b1;
@@ -89,7 +98,7 @@ module host_checker (
 
   // CLOCK PULSE WIDTHS
   always @(posedge host_clk) begin
-    if (rst_n && !reset_seen && clock_seen) begin
+    if (rst_n && !reset_seen && clock_seen && !period_changed) begin
       if ($realtime - last_fall < 2.0 * clk_period * 0.99) begin
         fail($sformatf("host_clk low for %0.3f ns", $realtime - last_fall));
       end
@@ -107,10 +116,11 @@ module host_checker (
     end
     last_rise = $realtime;
     reset_seen = !rst_n;
+    period_changed = 1'b0;
   end
 
   always @(negedge host_clk) begin
-    if (rst_n && clock_seen && $realtime - last_rise < 2.0 * clk_period * 0.99) begin
+    if (rst_n && clock_seen && !period_changed && $realtime - last_rise < 2.0 * clk_period * 0.99) begin
       fail($sformatf("host_clk high for %0.3f ns", $realtime - last_rise));
     end
     last_fall = $realtime;
@@ -206,5 +216,29 @@ module host_checker (
     @(posedge host_clk) disable iff (!rst_n)
     host_valid && !host_sync |-> (byte_count inside {[1:5]})
   ) else $error("record byte outside a record");
+
+  // CLK CYCLE ASSERTIONS
+  int unsigned cycles_since_release = 0;  // saturates at 8
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_since_release <= 0;
+    end else if (cycles_since_release < 8) begin
+      cycles_since_release <= cycles_since_release + 1;
+    end
+  end
+
+  host_clk_divided: assert property (
+    @(posedge clk) disable iff (!rst_n || cycles_since_release < 8)
+    host_clk != $past(host_clk, 2)
+  ) else $error("host_clk is not clk divided by 4 with a 50%% duty cycle");
+
+  // A change seen at a clk edge was launched by the edge before it, which must
+  // be the first clk edge after host_clk rose. The multicycle paths from clk to
+  // host_clk in the constraints hold only if this does.
+  host_outputs_follow_host_clk: assert property (
+    @(posedge clk) disable iff (!rst_n || cycles_since_release < 2)
+    $changed({host_data, host_valid, host_sync}) |-> $past(host_clk) && !$past(host_clk, 2)
+  ) else $error("host output changed other than in the clk cycle after a host_clk rise");
 
 endmodule

@@ -95,6 +95,7 @@ module laoag_dp_tb;
   );
 
   host_checker u_host (
+    .clk       (clk),
     .rst_n     (rst_n),
     .host_clk  (host_clk),
     .host_data (host_data),
@@ -129,29 +130,9 @@ module laoag_dp_tb;
   end
 
   // PORT ASSERTIONS
-  int unsigned cycles_since_release;        // saturates at 8
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cycles_since_release <= 0;
-    end else if (cycles_since_release < 8) begin
-      cycles_since_release <= cycles_since_release + 1;
-    end
-  end
-
   miso_idle: assert property (
     @(posedge clk) spi_cs_n |-> !spi_miso
   ) else $error("spi_miso high while spi_cs_n is high");
-
-  host_clk_divided: assert property (
-    @(posedge clk) disable iff (!rst_n || cycles_since_release < 8)
-    host_clk != $past(host_clk, 2)
-  ) else $error("host_clk is not clk divided by 4 with a 50%% duty cycle");
-
-  host_outputs_timed: assert property (
-    @(posedge clk) disable iff (!rst_n || cycles_since_release < 8)
-    $changed({host_data, host_valid, host_sync}) |-> host_clk && $past(host_clk) && !$past(host_clk, 2)
-  ) else $error("host output changed other than one clk cycle after host_clk rose");
 
   // VERDICT
   int    failures;
@@ -396,8 +377,14 @@ module laoag_dp_tb;
   logic [31:0] request_expected;
   logic [31:0] request_mask;
   string       request_what;
+  bit          request_refused;
+  bit          request_ready;
   logic [31:0] reply_value;
   int          reply_done;
+
+  // Expectations of the next frame alone, for one that meets a soft reset
+  bit          next_refused;              // its access is refused
+  bit          next_ready;                // CORE_READY in its status byte
 
   initial begin
     logic [63:0] mosi_bits;
@@ -406,12 +393,15 @@ module laoag_dp_tb;
     logic [63:0] care;
     spi_request = 1'b0;
     spi_reply = 1'b0;
+    next_refused = 1'b0;
+    next_ready = 1'b1;
     forever begin
       wait (spi_request != spi_reply);
       mosi_bits = request_read ? {1'b1, request_address, IGNORED_BYTES}
                                : {1'b0, request_address, request_data, IGNORED_BYTES[23:0]};
-      want = {8'h00, 1'b1, refused_expected, 6'b0, request_read ? request_expected : 32'b0, 16'h0000};
-      care = {16'hFFFF, request_read ? request_mask : 32'hFFFF_FFFF, 16'hFFFF};
+      want = {8'h00, request_ready, refused_expected, 6'b0,
+              request_read && !request_refused ? request_expected : 32'b0, 16'h0000};
+      care = {16'hFFFF, request_read && !request_refused ? request_mask : 32'hFFFF_FFFF, 16'hFFFF};
       u_spi.transfer(mosi_bits, request_edges, request_hold_edge, miso_bits, reply_done);
       reply_value = miso_bits[47:16];
       care = care & (reply_done == 0 ? 64'b0 : ~64'b0 << (64 - reply_done));
@@ -422,8 +412,8 @@ module laoag_dp_tb;
 
       // A read is issued at the 8th rising edge and a write at the 40th.
       if ((request_read && reply_done >= 8) || (!request_read && reply_done >= 40)) begin
-        refused_expected = 1'b0;
-        if (!request_read) begin
+        refused_expected = request_refused;
+        if (!request_read && !request_refused) begin
           model_write(request_address, request_data);
         end
       end
@@ -451,6 +441,10 @@ module laoag_dp_tb;
     request_expected = expected;
     request_mask = mask;
     request_what = what;
+    request_refused = next_refused;
+    request_ready = next_ready;
+    next_refused = 1'b0;
+    next_ready = 1'b1;
     spi_request = !spi_request;
     wait (spi_reply == spi_request);
     value = reply_value;
@@ -1135,6 +1129,118 @@ module laoag_dp_tb;
     run_case(TRAFFIC_CASE, 1'b0);
   endtask
 
+  // ACCESSES IN A SOFT RESET
+  // The soft reset starts once the CTRL write is answered, within 12 cycles of
+  // its 40th edge. The late access lies 16 cycles before the end of the reset,
+  // which leaves room for the request's synchronizer. The first access after
+  // it lies past the reset and the answer time together, and two SPI periods
+  // later again, since CORE_READY passes two register stages on spi_sck.
+  localparam int SOFT_RESET_CYCLES = 256;
+  localparam int ANSWER_CYCLES = 12;
+  localparam int LATE_CYCLES = SOFT_RESET_CYCLES - 16;
+
+  function automatic real after_cycles();
+    return SOFT_RESET_CYCLES + ANSWER_CYCLES + 4 + $ceil(2.0 * u_spi.sck_period() / clk_period);
+  endfunction
+
+  task automatic expect_refusal();
+    next_refused = 1'b1;
+    next_ready = 1'b0;
+  endtask
+
+  function automatic void check_placement(input realtime issued, input realtime edge_time, input bit in_reset,
+                                          input string what);
+    real cycles;
+    cycles = (edge_time - issued) / clk_period;
+    if (in_reset ? (cycles < ANSWER_CYCLES || cycles > LATE_CYCLES + 0.01) : cycles < after_cycles() - 0.01) begin
+      fail($sformatf("%s issued %0.1f cycles after the CTRL write, %s the soft reset", what, cycles,
+                     in_reset ? "not inside" : "not after"));
+    end
+  endfunction
+
+  // An access whose issuing edge lands at a chosen time. The frame is held at
+  // its first edge, so the status byte is sampled on edges close to that time.
+  task automatic placed_access(input bit read, input logic [6:0] address, input logic [31:0] data,
+                               input realtime target, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    int done;
+    int edge_number;
+    edge_number = read ? 8 : WRITE_EDGES;
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = target - (edge_number - 1) * u_spi.sck_period();
+    spi_frame(read, address, data, read ? READ_EDGES : WRITE_EDGES, 1, expected, '1, what, value, done);
+    u_spi.hold_until = 0.0;
+    if (u_spi.edge_times[edge_number] > target + 0.01) begin
+      fail($sformatf("%s: issued %0.1f ns late", what, u_spi.edge_times[edge_number] - target));
+    end
+  endtask
+
+  // Phases 0 and 1 read early and late in the soft reset, which must be
+  // refused. Phases 2 and 3 make the first access after it, a read and a write,
+  // which must be answered.
+  task automatic soft_reset_access(input int phase, input realtime issued);
+    case (phase)
+      0: begin
+        expect_refusal();
+        check_register(ADDR_ID, 32'h0, '1, "ID read early in the soft reset");
+        check_placement(issued, u_spi.edge_times[8], 1'b1, "ID read early in the soft reset");
+      end
+      1: begin
+        expect_refusal();
+        placed_access(1'b1, ADDR_ID, '0, issued + LATE_CYCLES * clk_period, 32'h0, "ID read late in the soft reset");
+        check_placement(issued, u_spi.edge_times[8], 1'b1, "ID read late in the soft reset");
+      end
+      2: begin
+        placed_access(1'b1, ADDR_ID, '0, issued + after_cycles() * clk_period, id_value, "ID read after the soft reset");
+        check_placement(issued, u_spi.edge_times[8], 1'b0, "ID read after the soft reset");
+      end
+      default: begin
+        // The command of this write ends inside the soft reset, so CORE_READY
+        // is low, but the write issues after it. LAW_HI is written back to 0,
+        // since the case that follows may not set it.
+        next_ready = 1'b0;
+        write_register(ADDR_LAW_HI, 32'h8421_1248);
+        check_placement(issued, u_spi.edge_times[WRITE_EDGES], 1'b0, "LAW_HI write after the soft reset");
+        check_register(ADDR_LAW_HI, 32'h8421_1248, '1, "LAW_HI written after the soft reset");
+        write_register(ADDR_LAW_HI, 32'h0);
+      end
+    endcase
+  endtask
+
+  // The clk period changes at the clk edge after a host_clk rise, where host_clk
+  // does not toggle.
+  task automatic change_clock(input realtime period);
+    @(posedge host_clk);
+    @(posedge clk);
+    clk_period = period;
+    u_host.clock_changed(period);
+  endtask
+
+  // At 10 MHz a write frame issues 4.25 us after the CTRL write at the
+  // earliest, which is past the 2.9 us of a soft reset at 87.5 MHz. This soft
+  // reset therefore runs with the clk period doubled and no traffic, so that
+  // the write lands inside it.
+  task automatic soft_reset_refused_write();
+    realtime nominal;
+    realtime issued;
+    realtime refused;
+    nominal = clk_period;
+    change_clock(2.0 * nominal);
+    write_register(ADDR_CTRL, 32'h0000_0001);
+    issued = u_spi.edge_times[WRITE_EDGES];
+    reset_model();
+    expect_refusal();
+    write_register(ADDR_IRQ_EN, 32'h0000_000B);
+    refused = u_spi.edge_times[WRITE_EDGES];
+    check_placement(issued, refused, 1'b1, "IRQ_EN write in the soft reset");
+    placed_access(1'b1, ADDR_ID, '0, issued + after_cycles() * clk_period, id_value, "ID read after the refused write");
+    check_placement(issued, u_spi.edge_times[8], 1'b0, "ID read after the refused write");
+    check_register(ADDR_IRQ_EN, 32'h0, '1, "IRQ_EN after the refused write");
+    change_clock(nominal);
+    $display("%t soft reset at a clk period of %0.3f ns: write %0.1f cycles into it refused", $realtime,
+             2.0 * nominal, (refused - issued) / (2.0 * nominal));
+  endtask
+
   // SOFT RESET TEST
   // The CTRL write is held at its 40th edge until a record has started, then
   // issued on a chosen clk phase of host_clk. The soft reset comes some cycles
@@ -1194,12 +1300,12 @@ module laoag_dp_tb;
     cuts = u_host.cut_count;
     u_spi.hold_release = 1'b1;
     end_held_frame();
-    issued = u_spi.edge_times[40];
+    issued = u_spi.edge_times[WRITE_EDGES];
     u_pcm.stop();
     reset_model();
 
     // The record in progress must be cut, with the pins kept in time, while
-    // the first read follows the CTRL write as early as the bus allows.
+    // the accesses of the phase go on.
     cut_checked = 1'b0;
     fork
       begin
@@ -1211,6 +1317,7 @@ module laoag_dp_tb;
         cut_checked = 1'b1;
       end
     join_none
+    soft_reset_access(phase, issued);
     check_register(ADDR_IRQ_EN, 32'h0, '1, "IRQ_EN after soft reset");
     check_register(ADDR_CALL_EN_LO, 32'h0, '1, "CALL_EN_LO after soft reset");
     check_register(ADDR_LAW_LO, 32'h0, '1, "LAW_LO after soft reset");
@@ -1265,6 +1372,7 @@ module laoag_dp_tb;
       end
     end
 
+    soft_reset_refused_write();
     run_case(TRAFFIC_CASE, 1'b0);
   endtask
 
@@ -1275,8 +1383,47 @@ module laoag_dp_tb;
   // is activated and disabled again, so its state is known word for word.
   localparam int PARKED_CALL = 17;
   localparam int READ_FRAMES = 36;
-  localparam realtime READ_HALF_PERIOD = 87.890625;   // 45 us frames
-  int read_calls [0:11] = '{0, 5, 10, 21, 26, 31, 32, 38, 43, 50, 57, 63};
+  localparam int READ_CALLS = 12;
+  int read_calls [0:READ_CALLS-1] = '{0, 5, 10, 21, 26, 31, 32, 38, 43, 50, 57, 63};
+
+  // Rounds of a frame by the job list rule: a round takes the next jobs in
+  // order and stops at LANES jobs or at the first job whose tap bank is taken.
+  // The jobs of a call are near 0, near 1, far and its equalizer half.
+  function automatic int frame_rounds(input int calls, input bit eq_halves);
+    int per_call;
+    int total;
+    int index;
+    int rounds;
+    int taken;
+    bit [3:0] banks;
+    per_call = eq_halves ? 4 : 3;
+    total = calls * per_call;
+    index = 0;
+    rounds = 0;
+    while (index < total) begin
+      banks = '0;
+      taken = 0;
+      while (index < total && taken < lanes && !banks[index % per_call]) begin
+        banks[index % per_call] = 1'b1;
+        taken++;
+        index++;
+      end
+      rounds++;
+    end
+    return rounds;
+  endfunction
+
+  function automatic int core_frame_cycles(input int calls, input bit eq_halves);
+    return 72 * frame_rounds(calls, eq_halves) + 8 * calls + 100;
+  endfunction
+
+  // The PCM frame holds the longest core frame, then the STATUS poll that may
+  // still see CS_BUSY and the one that sees CS_DONE, both data words,
+  // LAST_FRAME_CYCLES and the next frame's CS_CTRL write, with 2 us to spare.
+  function automatic realtime read_frame_period();
+    return core_frame_cycles(READ_CALLS, 1'b1) * clk_period + 5.0 * u_spi.frame_time(READ_EDGES)
+           + u_spi.frame_time(WRITE_EDGES) + 2000.0;
+  endfunction
 
   function automatic logic [63:0] read_call_word0(input int index);
     logic [63:0] word;
@@ -1335,13 +1482,28 @@ module laoag_dp_tb;
     int skipped;
     realtime start;
     realtime target;
+    realtime half_period;
     hook = HOOK_NONE;
     case_name = "spi_read";
 
     // Idle chip
-    chip_reset(READ_HALF_PERIOD);
-    watchdog_ns = (READ_FRAMES + 10) * 512.0 * READ_HALF_PERIOD + 2.0e6;
+    // The PCM clock starts at 2.048 MHz and is set from LANES before the first
+    // frame sync.
+    chip_reset(244.140);
     check_id();
+    half_period = read_frame_period() / 512.0;
+    u_pcm.half_period = half_period;
+    watchdog_ns = (READ_FRAMES + 10) * 512.0 * half_period + 2.0e6;
+    $display("%t spi_read: LANES = %0d, core frames of %0d to %0d cycles, PCM frames of %0.0f cycles",
+             $realtime, lanes, core_frame_cycles(READ_CALLS, 1'b0), core_frame_cycles(READ_CALLS, 1'b1),
+             512.0 * half_period / clk_period);
+    if (core_frame_cycles(READ_CALLS, 1'b0) < 800 + READ_FRAMES) begin
+      fail($sformatf("spi_read: a core frame of %0d cycles ends before the second read",
+                     core_frame_cycles(READ_CALLS, 1'b0)));
+    end
+    if (64.0 * half_period > core_frame_cycles(READ_CALLS, 1'b0) * clk_period) begin
+      fail("spi_read: a frame sync 32 bits into a frame would find the core idle");
+    end
     check_register(ADDR_CTRL, 32'h0, '1, "CTRL");
     check_register(7'h0D, 32'h0, '1, "unlisted 0x0D");
     check_register(7'h40, 32'h0, '1, "unlisted 0x40");
@@ -1353,7 +1515,7 @@ module laoag_dp_tb;
 
     // Calls and laws
     enables = '0;
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < READ_CALLS; index++) begin
       window_write(read_calls[index], 0, read_call_word0(index));
       enables[read_calls[index]] = 1'b1;
     end

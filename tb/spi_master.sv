@@ -42,6 +42,15 @@ module spi_master (
     return deselect_time + DESELECT_TIME;
   endfunction
 
+  function automatic realtime sck_period();
+    return 2.0 * HALF_PERIOD;
+  endfunction
+
+  // From the select of a frame of `edges` edges to the earliest next select
+  function automatic realtime frame_time(input int edges);
+    return SELECT_SETUP + edges * 2.0 * HALF_PERIOD + DESELECT_TIME;
+  endfunction
+
   // One frame of up to 64 edges. The frame ends after `edges` rising edges, or
   // early at the hold edge when abort_frame is set. `done` gives the rising
   // edges made.
