@@ -59,7 +59,7 @@ synth-units:
 	  | awk '{print $$2, $$4}' > $(BUILD)/synth_units/module_counts.txt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(PAD_LIST) $(LAYOUT_HOOKS) $(addprefix $(PROJECT_DIR)/flow/,config.mk \
+FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_SDC) $(PAD_LIST) $(LAYOUT_HOOKS) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_swap.tcl \
   floorplan.tcl pad_ring.tcl tracks.tcl fastroute.tcl macros.tcl regions.tcl pdn.tcl)
 
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
@@ -81,7 +81,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # PLACEMENT
 # Global placement and the first design repair, which buffers the long wires that global
 # placement leaves; the early checks take the DEF of the repaired placement.
-PLACE_INPUTS = $(STAMPS)/floorplan.sum $(FLOW_SDC) $(addprefix $(PROJECT_DIR)/flow/,config.mk \
+PLACE_INPUTS = $(STAMPS)/floorplan.sum $(FLOW_SDC) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_stitch.tcl \
   timing_reports.tcl place_report.tcl resize_report.tcl)
 
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
@@ -98,6 +98,9 @@ $(BUILD)/placed.def: $(STAMPS)/place.sum
 
 place: $(BUILD)/placed.def
 
+# CLOCK TREE, ROUTING AND FINISH
+include $(PROJECT_DIR)/flow/backend.mk
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \
@@ -106,6 +109,155 @@ check-floorplan: $(BUILD)/placed.def
 
 check-floorplan-selftest:
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --selftest
+
+# PLACEMENT CHECKS
+# The placed DEF is held to the constraints, the macro rules and the supplies, and the logs
+# of every step so far are read for constraints that matched nothing.
+CHECKS    = $(PROJECT_DIR)/build/checks
+LOGS      = $(BUILD)/logs/ihp-sg13g2/laoag_dp/base
+KIT_LIB   = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach size,2048x64 1024x64 512x64,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+PLACE_STEPS = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized
+PLACE_CHECK = PLACE_LEFS="$(LAYOUT_LEFS)" PLACE_LIBS="$(SLOW_LIBS)" $(LAYOUT_RUN) $(PROJECT_DIR)/flow/place_checks.tcl
+
+.PHONY: check-place check-place-selftest
+check-place: $(BUILD)/placed.def
+	@mkdir -p $(CHECKS)/place
+	@PLACE_DEF=$(BUILD)/placed.def PLACE_SDC=$(RESULTS)/2_floorplan.sdc PLACE_OUT=$(CHECKS)/place \
+	  PLACE_LOGS="$(foreach step,$(PLACE_STEPS),$(LOGS)/$(step).log)" \
+	  $(PLACE_CHECK) > $(CHECKS)/place/check.log 2>&1; status=$$?; \
+	  grep -E "^(FAULT|Unconstrained endpoints|Constraint reads|Macros checked|Supply pins|Placement checks|Error|\[ERROR)" \
+	    $(CHECKS)/place/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^Placement checks: no faults" $(CHECKS)/place/check.log; then \
+	    echo "check-place: failed, see $(CHECKS)/place/check.log"; exit 1; fi
+
+# Each case plants one kind of fault in a copy of the placed design and must bring up the
+# expected message, which the unchanged design must not show.
+SELFTEST = $(CHECKS)/selftest
+SELFTEST_FLOW = $(SELFTEST)/flow/results/ihp-sg13g2/laoag_dp/base
+
+define expect_fault
+	@status=$$(cat $(SELFTEST)/$(1).status); \
+	if [ $$status -eq 0 ]; then echo "check-place-selftest: $(1): the check passed"; exit 1; fi; \
+	if ! grep -Eq '$(2)' $(SELFTEST)/$(1).log; then echo "check-place-selftest: $(1): no '$(2)'"; exit 1; fi; \
+	if grep -Eq '$(2)' $(SELFTEST)/unchanged.log; then \
+	  echo "check-place-selftest: $(1): the unchanged design shows '$(2)' too"; exit 1; fi; \
+	echo "check-place-selftest: $(1): caught, $$(grep -Ec '$(2)' $(SELFTEST)/$(1).log) x '$(2)'"
+endef
+
+check-place-selftest: $(BUILD)/placed.def
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST_FLOW)
+
+	# unchanged design
+	PLACE_DEF=$(BUILD)/placed.def PLACE_SDC=$(RESULTS)/2_floorplan.sdc PLACE_OUT=$(SELFTEST) \
+	  PLACE_LOGS="$(LOGS)/1_synth.log" $(PLACE_CHECK) > $(SELFTEST)/unchanged.log 2>&1; echo $$? > $(SELFTEST)/unchanged.status
+
+	# macros: one off the core, one unplaced, one on top of another, one off the grid
+	awk '/u_bank_near0\.[^ ]* RM_/ { x = $$7; y = $$8 } \
+	  /u_bank_near1\.[^ ]* RM_/ { $$7 = x; $$8 = y } \
+	  /u_bank_hist0\.[^ ]* RM_/ { $$7 = 0 } \
+	  /u_bank_dline\.[^ ]* RM_/ { $$7 = $$7 + 1 } \
+	  /u_bank_hist1\.[^ ]* RM_/ { $$0 = "    - " $$2 " " $$3 " + UNPLACED ;" } \
+	  { print }' $(BUILD)/placed.def > $(SELFTEST)/macro.def
+	PLACE_DEF=$(SELFTEST)/macro.def PLACE_SDC=$(RESULTS)/2_floorplan.sdc PLACE_OUT=$(SELFTEST) \
+	  PLACE_LOGS="$(LOGS)/1_synth.log" $(PLACE_CHECK) > $(SELFTEST)/macro.log 2>&1; echo $$? > $(SELFTEST)/macro.status
+
+	# supplies: the SRAM array supply pins left off VDD, the VDD vias onto the SRAM stripes
+	# taken out, and a piece of VDD strap on its own
+	awk '/^    - / { net = $$2 } \
+	  net == "VDD" && /NEW Metal4 .* via4_5_/ { next } \
+	  { sub(/ \( \* VDDARRAY! \)/, ""); print } \
+	  /NEW TopMetal2 / && !planted { print "      NEW TopMetal2 5000 + SHAPE STRIPE ( 30000 30000 ) ( 60000 30000 )"; planted = 1 }' \
+	  $(BUILD)/placed.def > $(SELFTEST)/supply.def
+	PLACE_DEF=$(SELFTEST)/supply.def PLACE_SDC=$(RESULTS)/2_floorplan.sdc PLACE_OUT=$(SELFTEST) \
+	  PLACE_LOGS="$(LOGS)/1_synth.log" $(PLACE_CHECK) > $(SELFTEST)/supply.log 2>&1; echo $$? > $(SELFTEST)/supply.status
+
+	# constraints: irq without an output delay
+	sed '/set_output_delay.*{irq}/d' $(RESULTS)/2_floorplan.sdc > $(SELFTEST)/endpoint.sdc
+	PLACE_DEF=$(BUILD)/placed.def PLACE_SDC=$(SELFTEST)/endpoint.sdc PLACE_OUT=$(SELFTEST) \
+	  PLACE_LOGS="$(LOGS)/1_synth.log" $(PLACE_CHECK) > $(SELFTEST)/endpoint.log 2>&1; echo $$? > $(SELFTEST)/endpoint.status
+
+	# constraints: a line naming a missing port, read by the flow's own first step
+	cp $(NETLIST) $(SELFTEST_FLOW)/1_2_yosys.v
+	{ cat $(FLOW_SDC); echo 'set_input_delay -clock clk 1.0 [get_ports no_such_port]'; } > $(SELFTEST_FLOW)/1_2_yosys.sdc
+	$(FLOW) WORK_HOME=$(SELFTEST)/flow do-1_synth > $(SELFTEST)/flow.log 2>&1 || { tail -20 $(SELFTEST)/flow.log; exit 1; }
+	PLACE_DEF=$(BUILD)/placed.def PLACE_SDC=$(RESULTS)/2_floorplan.sdc PLACE_OUT=$(SELFTEST) \
+	  PLACE_LOGS="$(SELFTEST)/flow/logs/ihp-sg13g2/laoag_dp/base/1_synth.log" \
+	  $(PLACE_CHECK) > $(SELFTEST)/sdc.log 2>&1; echo $$? > $(SELFTEST)/sdc.status
+
+	$(call expect_fault,macro,FAULT macro: u_core\.u_bank_hist0\.[^ ]* at .* lies outside the core)
+	$(call expect_fault,macro,FAULT macro: u_core\.u_bank_hist1\.[^ ]* is not placed)
+	$(call expect_fault,macro,FAULT macro: .*u_bank_near[01]\..* overlaps .*u_bank_near[01]\.)
+	$(call expect_fault,macro,FAULT macro: u_core\.u_bank_dline\.[^ ]* has an edge at .* off the)
+	$(call expect_fault,supply,FAULT supply: .*/VDDARRAY! .* is on no supply net)
+	$(call expect_fault,supply,FAULT supply: no via of VDD lands on Metal4 of u_core\.u_bank_)
+	$(call expect_fault,supply,FAULT grid: check_power_grid on VDD)
+	$(call expect_fault,endpoint,FAULT unconstrained: no timing constraint ends at irq$$)
+	$(call expect_fault,sdc,FAULT sdc: 1_synth\.log: .*no_such_port)
+	@echo "check-place-selftest: every planted fault was caught"
+
+# CI
+# The steps run in this order and each is counted. A step that needs the placed design is not
+# run once placement has failed, and counts as failed.
+CI_DIR    = $(PROJECT_DIR)/build/ci
+CI_STEPS  = check-model check-pads check-function place check-place equiv check-early \
+  check-floorplan check-floorplan-selftest check-place-selftest
+CI_PLACED = check-place equiv check-early check-floorplan check-place-selftest
+
+.PHONY: ci check-model check-pads check-function check-early tool-names
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/result.txt
+	@passed=0; failed=0; placed=1; printf 'step\tresult\tseconds\n' > $(CI_DIR)/steps.tsv; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if [ $$placed -eq 0 ] && echo " $(CI_PLACED) " | grep -q " $$step "; then \
+	    result="not run, placement failed"; \
+	  elif $(MAKE) --no-print-directory -C $(PROJECT_DIR) $$step; then \
+	    result=passed; \
+	  else \
+	    result=failed; \
+	  fi; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if [ $$step = place ] && [ "$$result" != passed ]; then placed=0; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  printf '%s\t%s\t%s\n' $$step "$$result" $$seconds >> $(CI_DIR)/steps.tsv; \
+	  echo "ci: $$step $$result in $$seconds s"; \
+	done; \
+	column -t -s "$$(printf '\t')" $(CI_DIR)/steps.tsv; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/result.txt; \
+	[ $$failed -eq 0 ]
+
+check-model:
+	cd $(PROJECT_DIR) && python3 -m pytest -q model/test_model.py
+
+check-pads:
+	cd $(PROJECT_DIR) && python3 scripts/gen_pads.py --rtl rtl/laoag_dp.sv --check
+
+# The last line must be SIGNOFF PASS or PARTIAL. Rows in signoff/pending may stand.
+check-function:
+	@mkdir -p $(CI_DIR)
+	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --only lock,design,bench,mutants \
+	  --out $(CI_DIR)/function -j 4 2>&1 | tee $(CI_DIR)/function.log
+	@tail -n 1 $(CI_DIR)/function.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' \
+	  || { echo "check-function: the verdict is not SIGNOFF PASS or PARTIAL"; exit 1; }
+
+check-early: $(BUILD)/placed.def
+	@mkdir -p $(CI_DIR)
+	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --early $(BUILD)/placed.def \
+	  --out $(CI_DIR)/early -j 4 2>&1 | tee $(CI_DIR)/early.log
+	@tail -n 1 $(CI_DIR)/early.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' \
+	  || { echo "check-early: the verdict is not SIGNOFF PASS or PARTIAL"; exit 1; }
+
+tool-names:
+	@echo $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
+
+include $(PROJECT_DIR)/tools/equiv.mk
 
 clean:
 	rm -rf $(BUILD)
