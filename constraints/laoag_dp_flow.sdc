@@ -104,3 +104,8 @@ set_max_delay 11.428 -ignore_clock_latency -from [get_clocks clk] -to [get_clock
 set_false_path -hold -from [get_clocks pcm_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+# scan_en, timed on clk here, reaches the scan enables of the pcm_clk registers. In operation
+# scan_en is static, and in test mode those registers run on clk, where the shift mode times
+# the path, so here it only needs a bound like the other crossings.
+set_max_delay 11.428 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pcm_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pcm_clk]

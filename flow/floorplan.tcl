@@ -13,6 +13,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Scan swaps every register for its scan twin after this step, so the core is sized for
+# the twins' area.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_dfrbpq?_(\d)$} $name -> drive]} {
+    set twin [$db findMaster [string map {dfrb sdfrb} $name]]
+    if {$twin ne "NULL"} {
+      set extra [expr {double([$twin getWidth]) * [$twin getHeight] - double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+      set cell_area [expr {$cell_area + $extra / ($dbu * $dbu)}]
+    }
+  }
+}
+
 # CORE AND DIE
 # The core side is rounded to the nearest 30.24 um, a whole number of rows (3.78 um) and of
 # sites (0.48 um), so the square core loses nothing to snapping and stays within 1% of the

@@ -17,8 +17,9 @@ proc find_macro {bank} {
 
 proc place_at {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
   $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {$grid * round($x * $dbu / $grid)}] [expr {$grid * round($y * $dbu / $grid)}]
   $inst setPlacementStatus FIRM
 }
 

@@ -119,11 +119,12 @@ from = ["u_core.u_spi.answer_refused", "u_core.u_spi.answer_data"]
 reason = "the answer's held word, read on spi_sck only once the synchronized answer toggle equals the request toggle"
 
 # SCAN
+# test_mode is not held, since the clock muxes and reset bypasses that it drives are in the RTL.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in the scan flops and stitches the five chains after synthesis"
+reason = "the layout flow swaps every register for its scan flop before macro placement and stitches the five chains after global placement, so scan_in is read and scan_out driven only in the layout"
 
 # POWER
 # No sources are given, so each supply net is fed at its pin shapes on the VDD and VSS pads.
