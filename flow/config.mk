@@ -64,6 +64,11 @@ export MACRO_PIN_HALO        = 2
 export POST_MACRO_PLACE_TCL  = $(FLOW_DIR)/regions.tcl
 export PORT_REGION_DEPTH     = 300
 
+# SCAN FLOPS
+# The registers are swapped for scan flops ahead of macro placement, so that the port regions
+# take up the new cells. Scan replacement after the power grid has crashed the layout tool.
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+
 # POWER GRID
 # The strap pitch is eight SRAM stripe pitches, and VSS straps stand 3.5 stripe pitches east
 # of VDD straps, so that both lie over the south macros' own stripes.
@@ -83,6 +88,32 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/resize_report.tcl
+
+# SCAN CHAINS
+# The chains are stitched by location after global placement, ahead of the first repair, which
+# then buffers scan_en and the long hops.
+export PRE_RESIZE_TCL   = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.tsv
+
+# CLOCK TREE
+# The same hook sets up the tree before it is built and repairs timing after it, so the stock
+# repair in the tree step is skipped. The constraints are read again on the built tree
+# from their own variable, because the flow drops SDC_FILE by then.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export CLOCK_TREE_TOOL_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+export CLOCK_TREE_MAX_SKEW    = 0.3
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold into the SRAMs needs 0.1 ns in hand; their inputs get a delay cell each where short.
+export HOLD_SLACK_MARGIN = 0.1
+export SRAM_HOLD_CELL    = sg13g2_dlygate4sd3_1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # REPORTS
 # report_checks -from does not end where test_mode selects a clock ahead of its reference pin.

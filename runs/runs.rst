@@ -116,3 +116,27 @@ notes), the others with the SDC's 5% derates alone.
      - 0.099
      - not routed
      - 5,183,692
+   * - ``place_scan`` (aim)
+     - first repair after global placement
+     - -4.386
+     - -570.677
+     - -0.741
+     - 0.097
+     - not routed
+     - 5,322,192
+   * - ``place_scan``, ``clk`` to ``pcm_clk`` bounded in a scratch SDC (aim)
+     - first repair after global placement
+     - -0.305
+     - -85.632
+     - -0.748
+     - 0.099
+     - not routed
+     - 5,321,385
+   * - ``cts_first``, tree cells kept, registers not moved
+     - clock tree and its repair; global route stopped in pin access
+     - -4.735
+     - -1,444.5
+     - -5.373
+     - not routed
+     - not routed
+     - standard cells 1,068,125

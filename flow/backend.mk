@@ -1,0 +1,80 @@
+.PHONY: cts grt route finish clock-report clock-report-selftest
+
+CLOCK_REPORT = $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/clock_report.tcl
+FAST_LIBS    = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach size,2048x64 1024x64 512x64,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
+CLOCK_REPORT_LIBS = CLOCK_REPORT_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_REPORT_FAST_LIBS="$(FAST_LIBS)" \
+  CLOCK_REPORT_SDC=$(FLOW_SDC) CLOCK_REPORT_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+  CLOCK_REPORT_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# CLOCK TREE
+# Detailed placement of the repaired placement, then the trunk, the tree and the repair on it.
+CTS_INPUTS = $(STAMPS)/place.sum $(FLOW_SDC) $(addprefix $(PROJECT_DIR)/,flow/config.mk flow/cts.tcl \
+  tools/clock_tree.tcl)
+
+$(STAMPS)/cts.sum: $(BUILD)/placed.def FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(shell $(LAYOUT_TOOL) --version))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(FLOW) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts \
+	  > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+
+cts: $(RESULTS)/4_cts.odb
+	CLOCK_REPORT_DB=$(RESULTS)/4_cts.odb CLOCK_REPORT_STAGE=cts \
+	  CLOCK_REPORT_OUT=$(BUILD)/clock_report_cts.rst $(CLOCK_REPORT_LIBS) $(CLOCK_REPORT) \
+	  > $(BUILD)/clock_report_cts.log 2>&1; status=$$?; grep -E "^(MISS|PASS|Error)" $(BUILD)/clock_report_cts.log; \
+	  [ $$status -eq 0 ]
+
+# GLOBAL ROUTE
+GRT_INPUTS = $(STAMPS)/cts.sum $(PROJECT_DIR)/flow/global_route.tcl
+
+$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(GRT_INPUTS),$(shell $(LAYOUT_TOOL) --version))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(FLOW) do-5_1_grt > $(BUILD)/grt.log 2>&1 || { tail -20 $(BUILD)/grt.log; exit 1; }
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# DETAILED ROUTE
+# Detailed routing with its antenna repair, then the fill cells.
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(STAMPS)/grt.sum,$(shell $(LAYOUT_TOOL) --version))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+
+route: $(RESULTS)/5_route.odb
+
+# FINISH
+# The final report and the merged GDS, still without seal ring and metal fill.
+$(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$(STAMPS)/route.sum,$(shell $(LAYOUT_TOOL) --version))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+	$(FLOW) do-finish do-gds > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+
+finish: $(RESULTS)/6_final.gds
+
+# CLOCK REPORT
+# The report is read at the latest stage that the build has reached.
+clock-report:
+	@stage=cts; db=4_cts.odb; \
+	if [ -f $(RESULTS)/5_route.odb ]; then stage=route; db=5_route.odb; \
+	elif [ -f $(RESULTS)/5_1_grt.odb ]; then stage=grt; db=5_1_grt.odb; fi; \
+	CLOCK_REPORT_DB=$(RESULTS)/$$db CLOCK_REPORT_STAGE=$$stage \
+	  CLOCK_REPORT_OUT=$(PROJECT_DIR)/runs/clock_report.rst $(CLOCK_REPORT_LIBS) $(CLOCK_REPORT) \
+	  > $(BUILD)/clock_report.log 2>&1; status=$$?; grep -E "^(MISS|PASS|Error)" $(BUILD)/clock_report.log; \
+	  [ $$status -eq 0 ]
+
+# A skew limit of 0.01 ns must make the report fail and name the miss.
+clock-report-selftest: $(RESULTS)/4_cts.odb
+	@CLOCK_REPORT_DB=$(RESULTS)/4_cts.odb CLOCK_REPORT_STAGE=cts \
+	  CLOCK_REPORT_OUT=$(BUILD)/clock_report_selftest.rst CLOCK_SKEW_LIMIT=0.01 $(CLOCK_REPORT_LIBS) \
+	  $(CLOCK_REPORT) > $(BUILD)/clock_report_selftest.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "clock-report-selftest: the report passed a 0.01 ns skew limit"; exit 1; fi; \
+	if ! grep -q "^MISS skew" $(BUILD)/clock_report_selftest.log; then \
+	  echo "clock-report-selftest: no skew miss in $(BUILD)/clock_report_selftest.log"; exit 1; fi; \
+	echo "clock-report-selftest: caught, $$(grep -c '^MISS skew' $(BUILD)/clock_report_selftest.log) x 'MISS skew'"
