@@ -164,14 +164,182 @@ both designs. The repaired netlist of run ``place_scan`` was proved equal that
 way once, by hand. The project's equivalence step has yet to run on a layout
 with scan.
 
-Not checked yet:
+The floorplan check (``scripts/check_floorplan.py --stage stitched --chains``)
+traces the chains again in the placed DEF, where the layout writes the nets
+between ports and pads as special nets. From each ``scan_out`` pad it walks back
+through ``SCD`` and ``Q`` pins and buffers to a ``scan_in`` pad, and fails
+unless:
 
-- The scan shift simulation, which will shift patterns through the chain
-  file's order in the netlist.
-- Shift timing and hold. Hold on the hops between clock-tree branches is
-  repaired only once the tree is built, and the ``shift`` mode is timed only at
-  sign-off.
-- The chains after the first repair are traced only by hand so far. The
-  floorplan check's own trace does not yet read the pad nets, which the layout
-  writes as special nets, so it fails at the stitched stage.
+- chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, with the registers of
+  the chain file in its order,
+- chain 0 is headed by the SPI output register,
+- no chain ends on a synchronizer's first stage,
+- every scan flop of the DEF is on exactly one chain.
+
+Its self-test plants four faults in a small stitched DEF: two chains crossed,
+an open ``SCD``, a chain 0 headed by another register and a chain that ends on
+a first stage. Each is caught. On the placed DEF of run ``scan_sim_placed`` the
+check passes with 1,590 + 1,591 + 1,590 + 1,591 + 1,590 registers.
+
+Scan shift simulation
+---------------------
+
+``make scan-sim`` writes the netlist of the latest layout database in the build
+(``6_final.odb``, else ``5_route.odb``, ``4_cts.odb`` or
+``3_4_place_resized.odb``) and shifts patterns through it in the ``shift``
+mode. The simulator runs in four states without cell timing, with the kit's
+cell models, a behavioural model of the clock gate and the SRAMs' behavioural
+models. The testbench (``tests/scan/scan_tb.sv``) runs ``clk`` at 50 ns and:
+
+- holds ``test_mode`` and ``scan_en`` at 1 and ``rst_n`` low for four cycles,
+- shifts zeros into all five chains for the longest chain plus 24 cycles, so
+  that no reset value or unknown is left in them,
+- then shifts into chain ``i`` a lone 1 at cycle ``i``, followed by 0011
+  repeated with a phase of its own, for twice the longest chain plus 80
+  cycles,
+- samples each ``scan_out`` before every rising edge.
+
+The scan inputs change after the falling edge. The falling-edge head of chain
+0 therefore takes its bit half a cycle before the next rising edge, and every
+chain shows its data after as many rising edges as it has registers. The first
+1 at a scan output gives the chain's length, and every later cycle must show 0
+or the pattern delayed by that length, so a crossed, inverted or broken chain
+fails as well as a short one.
+
+``tests/scan/check_chains.py`` then holds the results against the netlist and
+the chain file. It fails unless:
+
+- every register of the netlist (an instance of an edge-triggered cell model)
+  is listed once in the chain file, and every listed register is in the
+  netlist,
+- each measured length equals the chain file's,
+- the measured lengths add up to the netlist's register count.
+
+.. list-table:: Run ``scan_sim_placed``: ``3_4_place_resized.odb`` of commit ``3ea577e``
+   :header-rows: 1
+
+   * - Chain
+     - Chain file
+     - Measured (cycles)
+     - Pattern
+   * - 0
+     - 1,590
+     - 1,590
+     - intact
+   * - 1
+     - 1,591
+     - 1,591
+     - intact
+   * - 2
+     - 1,590
+     - 1,590
+     - intact
+   * - 3
+     - 1,591
+     - 1,591
+     - intact
+   * - 4
+     - 1,590
+     - 1,590
+     - intact
+   * - sum
+     - 7,952
+     - 7,952
+     - 7,952 registers in the netlist
+
+The simulation takes 3 s and the whole target 6 s. Behind the clock tree
+(run ``scan_sim_cts``: ``4_cts.odb``, 66,718 instances, built from commit
+``3ea577e`` with a working-tree change to ``flow/macros.tcl`` that moves the
+turned SRAMs onto the Metal2 tracks) the same lengths were measured and every
+pattern was intact.
+
+``make scan-sim-selftest`` runs two broken copies of the netlist. In the first,
+the middle registers of chains 1 and 2 take each other's scan data, and both
+chains fail with the wrong length and pattern (1,592 and 1,589 cycles). In the
+second, the head of chain 3 loses its scan data, and the marker never reaches
+``scan_out[3]``. Both are caught, and the unchanged netlist passes (14 s for the
+three runs).
+
+Four-state simulation
+---------------------
+
+``make xprop-sim`` runs the same netlist in four states from unknown
+everywhere: no register, latch or memory word has an initial value. The
+testbench (``tests/xprop/xprop_tb.sv``) holds ``test_mode`` and ``scan_en`` at 0,
+runs ``clk`` at 11.428 ns and ``pcm_clk`` at 488.28 ns, and keeps the other
+inputs idle (``spi_sck`` and ``pcm_fs`` low, ``spi_cs_n``, ``pcm_rx`` and
+``pcm_tx`` high). ``rst_n`` and ``spi_cs_n`` are driven after 1 ns, ``rst_n``
+low until the third rising edge of ``pcm_clk`` (1.22 us, 107 ``clk`` cycles)
+and then high for 600 ``clk`` cycles. From the fourth ``clk`` cycle of the
+reset on, the middle of every ``clk`` cycle is sampled, and any unknown or
+floating value fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Signals
+   * - chip outputs
+     - ``irq``, ``spi_miso``, ``host_clk``, ``host_valid``, ``host_sync``,
+       ``host_data[7:0]``, ``scan_out[4:0]``
+   * - every SRAM macro
+     - ``A_CLK``, ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_DLY``, ``A_BM``,
+       ``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+       ``A_BIST_REN``, ``A_BIST_BM``
+
+The address and data pins of the SRAMs are not watched. ``make xprop-sim-rtl``
+runs the same testbench on the RTL.
+
+.. list-table:: Run ``scan_sim_placed``: unknown in all 703 samples (103 in reset, 600 after)
+   :header-rows: 1
+
+   * - Signal
+     - Netlist
+     - RTL
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - unknown
+     - known (tied low)
+   * - ``A_BM`` of ``u_bank_dline``, ``u_bank_hist0`` to ``u_bank_hist3`` and
+       ``u_bank_state``
+     - unknown
+     - unknown
+   * - all other outputs and watched SRAM pins
+     - known
+     - known
+
+Both targets fail. We list the two causes as misses:
+
+- ``A_BM`` comes from ``wmask_q`` of ``bank_port``, which has no reset and is
+  loaded only on the bank's gated clock, so the mask stays unknown until the
+  first access to the bank. The macro ignores the mask while ``A_MEN`` is low,
+  but the check counts the mask as a control pin.
+- In the netlist, ``scan_out[i]`` is the ``Q`` of the last register of chain
+  ``i``. Chains 0 to 3 end on data registers without reset (``rdata``,
+  ``wdata_q``, ``window``, ``tap_in``), so four scan outputs are unknown in
+  ``func`` and also while ``rst_n`` is low, where *Laoag-DP interface* (Ports)
+  asks for every output to be low. Chain 4 ends on a register with reset.
+
+Of the 7,952 registers in the netlist, 5,766 have their reset pin tied high,
+because their RTL has no reset. *Laoag-DP design specification* (Resets) says
+that ``rst_n`` resets every register in the chip.
+
+Run ``scan_sim_cts`` gave the same unknowns on the netlist behind the clock
+tree.
+
+``make xprop-sim-selftest`` ties the reset pin of the ``host_clk`` register high
+in a copy of the netlist. ``host_clk`` and ``host_valid`` then stay unknown,
+which the unchanged netlist does not show, so the cut is caught. Each run takes
+under a second.
+
+Not checked
+-----------
+
+- Shift timing and hold. Both simulations run without cell timing. Hold on the
+  hops between clock-tree branches is repaired only once the tree is built,
+  and the ``shift`` mode is timed only at sign-off.
+- Capture. The shift simulation never drops ``scan_en``, so the paths from the
+  functional logic into the scan flops are not simulated in test mode.
+- Traffic in the four-state simulation. No SPI access, frame or soft reset
+  is applied. The cell models take an unknown reset or enable as inactive, as
+  an ``if`` does, so an unknown on those pins can be hidden.
 - Test coverage. No patterns have been generated.

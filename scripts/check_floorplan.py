@@ -13,6 +13,8 @@ SOUTH_BANKS = ("dline", "state")
 TARGET_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 SCAN_CHAINS = 5
+SPI_OUTPUT = re.compile(r"(^|\.)u_spi\.spi_miso(\$|$)")
+SYNC_FIRST_STAGE = re.compile(r"\.(meta|stage1)\$")
 
 
 # READERS
@@ -40,7 +42,7 @@ def read_def(path):
     design = {"units": 1000.0, "die": None, "rows": [], "components": {},
               "blockages": [], "pins": {}, "nets": {}}
     section = None
-    statement = ""
+    statement = []
     with open(path) as def_file:
         for line in def_file:
             words = line.split()
@@ -57,14 +59,14 @@ def read_def(path):
                     design["die"] = numbers[:4]
                 elif words[0] == "ROW":
                     design["rows"].append(words)
-                elif words[0] in ("COMPONENTS", "BLOCKAGES", "PINS", "NETS"):
+                elif words[0] in ("COMPONENTS", "BLOCKAGES", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                 continue
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
+            statement.append(line.strip())
+            if not statement[-1].endswith(";"):
                 continue
-            parse_statement(design, section, statement.strip())
-            statement = ""
+            parse_statement(design, section, " ".join(statement))
+            statement = []
     return design
 
 
@@ -96,10 +98,15 @@ def parse_statement(design, section, statement):
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
         design["pins"][words[1]] = {"net": net.group(1) if net else words[1],
                                     "direction": direction.group(1) if direction else ""}
-    elif section == "NETS" and statement.startswith("-"):
-        name = statement.split()[1]
+    elif section in ("NETS", "SPECIALNETS") and statement.startswith("-"):
+        # The layout writes the nets between ports and pads as special nets, and a net may
+        # stand in both sections.
+        name = statement.split()[1].replace("\\", "")
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
-        design["nets"][name.replace("\\", "")] = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+        connections = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+        known = design["nets"].setdefault(name, [])
+        present = set(known)
+        known.extend(connection for connection in connections if connection not in present)
 
 
 def read_config(path):
@@ -311,35 +318,90 @@ def check_layers(report, settings):
     report.result("routing layers", ok, "%s to %s (Metal1 to Metal5 planned)" % (low, high))
 
 
-def check_scan(report, design, stage):
+def read_chains(path):
+    chains = {}
+    with open(path) as chain_file:
+        header = chain_file.readline().split()
+        if header != ["chain", "position", "register"]:
+            raise ValueError("header %s" % " ".join(header))
+        for number, line in enumerate(chain_file, 2):
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+                raise ValueError("line %d: %s" % (number, line.strip()))
+            order = chains.setdefault(int(fields[0]), [])
+            if int(fields[1]) != len(order):
+                raise ValueError("line %d: position %s out of order" % (number, fields[1]))
+            order.append(fields[2])
+    return chains
+
+
+def check_scan(report, design, stage, chains_path):
     if stage != "stitched":
         report.note("scan chains", "not judged at the %s stage: chains are stitched after the first "
                                    "global placement" % stage)
+        return
+    try:
+        planned = read_chains(chains_path)
+    except (OSError, TypeError, ValueError) as error:
+        report.result("scan chains", False, "chain file %s unreadable: %s" % (chains_path, error))
         return
     net_of = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
-    chains = []
+    scan_registers = {inst for inst, pin in net_of if pin == "SCD"}
+
     faults = []
-    for port, info in sorted(design["pins"].items()):
-        if not re.match(r"scan_out\[\d+\]$", port):
+    lengths = []
+    chained = {}
+    for chain in range(SCAN_CHAINS):
+        port = "scan_out[%d]" % chain
+        if port not in design["pins"]:
+            faults.append("no port %s" % port)
             continue
-        length, source = trace_chain(design, net_of, info["net"])
-        if source is None or not re.match(r"scan_in\[\d+\]$", source):
-            faults.append("%s does not lead back to a scan input" % port)
-        else:
-            chains.append((port, source, length))
-    ok = len(chains) == SCAN_CHAINS and not faults
-    detail = ", ".join("%s<-%s %d flops" % chain for chain in chains)
-    report.result("scan chains", ok, "; ".join(faults + [detail]) if faults else
-                  "%d chains: %s" % (len(chains), detail))
+        registers, source, problem = trace_chain(design, net_of, design["pins"][port]["net"])
+        registers.reverse()
+        for register in registers:
+            chained[register] = chained.get(register, 0) + 1
+        if source != "scan_in[%d]" % chain:
+            faults.append("%s leads back to %s after %d registers"
+                          % (port, source if source else "no scan input (%s)" % problem, len(registers)))
+            continue
+        lengths.append(len(registers))
+        listed = planned.get(chain, [])
+        if len(registers) != len(listed):
+            faults.append("chain %d holds %d registers, the chain file %d" % (chain, len(registers), len(listed)))
+        elif registers != listed:
+            position = next(n for n in range(len(listed)) if registers[n] != listed[n])
+            faults.append("chain %d has %s at position %d, the chain file %s"
+                          % (chain, registers[position], position, listed[position]))
+        if chain == 0 and (not registers or not SPI_OUTPUT.search(registers[0])):
+            faults.append("chain 0 is headed by %s, not the SPI output register"
+                          % (registers[0] if registers else "no register"))
+        if registers and SYNC_FIRST_STAGE.search(registers[-1]):
+            faults.append("chain %d ends on synchronizer stage %s" % (chain, registers[-1]))
+
+    extra = sorted(set(planned) - set(range(SCAN_CHAINS)))
+    if extra:
+        faults.append("the chain file lists chains %s" % ", ".join(str(chain) for chain in extra))
+    unchained = sorted(scan_registers - set(chained))
+    if unchained:
+        faults.append("%d scan registers on no chain, such as %s" % (len(unchained), unchained[0]))
+    repeated = sorted(register for register, count in chained.items() if count > 1)
+    if repeated:
+        faults.append("%d registers on two chains, such as %s" % (len(repeated), repeated[0]))
+    report.result("scan chains", not faults, "; ".join(faults) if faults else
+                  "%d chains from scan_in to scan_out as in the chain file, %s registers (%d scan "
+                  "registers), chain 0 headed by the SPI output register, none ends on a synchronizer "
+                  "first stage" % (len(lengths), " + ".join(str(n) for n in lengths), len(scan_registers)))
 
 
 def trace_chain(design, net_of, net):
     """Walks back from a scan output through scan flops (SCD pin), buffers and pads."""
-    length = 0
-    for _ in range(1000000):
+    registers = []
+    visited = set()
+    while net not in visited:
+        visited.add(net)
         connections = [(inst, pin) for inst, pin in design["nets"].get(net, []) if inst != "PIN"]
         output_pads = [inst for inst, pin in connections if pin == "pad"
                        and "Out" in design["components"].get(inst, {}).get("master", "")]
@@ -347,20 +409,22 @@ def trace_chain(design, net_of, net):
             net = net_of.get((output_pads[0], "c2p"))
             continue
         drivers = [(inst, pin) for inst, pin in connections if pin in ("Q", "Q_N", "X", "Y", "p2c")]
-        if not drivers:
-            return length, None
+        if len(drivers) != 1:
+            return registers, None, "net %s has %d drivers" % (net, len(drivers))
         inst, pin = drivers[0]
         if pin == "p2c":
             ports = [p for i, p in design["nets"].get(net_of.get((inst, "pad")), []) if i == "PIN"]
-            return length, ports[0] if ports else None
+            return registers, ports[0] if ports else None, "pad %s has no port" % inst
         if (inst, "SCD") in net_of:
-            length += 1
+            registers.append(inst)
             net = net_of[(inst, "SCD")]
+        elif pin in ("Q", "Q_N"):
+            return registers, None, "the scan data pin of %s is open" % inst
         elif (inst, "A") in net_of:
             net = net_of[(inst, "A")]
         else:
-            return length, None
-    return length, None
+            return registers, None, "%s drives net %s from pin %s" % (inst, net, pin)
+    return registers, None, "the trace comes back to net %s" % net
 
 
 # SELF-TEST
@@ -381,11 +445,79 @@ MACRO pad
   CLASS PAD INPUT ;
   SIZE 80 BY 180 ;
 END pad
+MACRO padOut
+  CLASS PAD OUTPUT ;
+  SIZE 80 BY 180 ;
+END padOut
 MACRO cell
   CLASS CORE ;
   SIZE 40 BY 20 ;
 END cell
 """ % (STRIP, STRIP)
+
+
+SELFTEST_CHAINS = [
+    ["u_core.u_spi.spi_miso$_DFF_NN0_", "u_core.u_spi.bit_count[0]$_DFF_PN0_", "u_core.u_spi.bit_count[1]$_DFF_PN0_"],
+    ["u_core.u_spi.u_request_sync.meta$_DFF_PN0_", "u_core.u_spi.u_request_sync.q$_DFF_PN0_",
+     "u_core.u_regs.ctrl[0]$_DFF_PN0_"],
+    ["u_core.u_regs.ctrl[1]$_DFF_PN0_", "u_core.u_regs.ctrl[2]$_DFF_PN0_", "u_core.u_regs.ctrl[3]$_DFF_PN0_"],
+    ["u_core.u_pcm.slot[0]$_DFF_PN0_", "u_core.u_pcm.slot[1]$_DFF_PN0_", "u_core.u_pcm.slot[2]$_DFF_PN0_"],
+    ["u_core.u_host.data[0]$_DFF_P_", "u_core.u_host.data[1]$_DFF_P_", "u_core.u_host.data[2]$_DFF_P_"],
+]
+
+
+def selftest_scan(fault):
+    """Stitched chains as the layout writes them: pad nets as special nets, a buffer in chain 2,
+    and a synchronizer pair in chain 1 whose second stage takes its scan data from its D net."""
+    chains = [list(order) for order in SELFTEST_CHAINS]
+    if fault == "head":
+        chains[0][0], chains[0][1] = chains[0][1], chains[0][0]
+    if fault == "tail":
+        chains[4][2] = "u_core.u_pcm.u_fs_sync.meta$_DFF_PN0_"
+    nets = {}
+    scan_data = {}
+    cells = []
+    for chain, order in enumerate(chains):
+        net = "scan_in_core_%d" % chain
+        nets.setdefault(net, []).append(("u_pad_scan_in_%d" % chain, "p2c"))
+        for position, register in enumerate(order):
+            cells.append(register)
+            if chain == 2 and position == 1:
+                nets[net].append(("scan_buffer", "A"))
+                net = "scan_buffered"
+                nets[net] = [("scan_buffer", "X")]
+                cells.append("scan_buffer")
+            if position > 0 and SYNC_FIRST_STAGE.search(order[position - 1]):
+                nets[net].append(("sync_buffer", "A"))
+                net = "sync_d"
+                nets[net] = [("sync_buffer", "X"), (register, "D")]
+                cells.append("sync_buffer")
+            scan_data[register] = net
+            net = "q_%d_%d" % (chain, position)
+            nets[net] = [(register, "Q")]
+        nets[net].append(("u_pad_scan_out_%d" % chain, "c2p"))
+    if fault == "chain":
+        scan_data[chains[1][2]], scan_data[chains[2][2]] = scan_data[chains[2][2]], scan_data[chains[1][2]]
+    if fault == "open":
+        del scan_data[chains[3][0]]
+    for register, net in scan_data.items():
+        nets[net].append((register, "SCD"))
+    special = {}
+    pins = []
+    for chain in range(SCAN_CHAINS):
+        for port, pad, direction in (("scan_in[%d]", "u_pad_scan_in_%d", "INPUT"),
+                                     ("scan_out[%d]", "u_pad_scan_out_%d", "OUTPUT")):
+            special[port % chain] = [("PIN", port % chain), (pad % chain, "pad")]
+            pins.append("    - %s + NET %s + SPECIAL + DIRECTION %s + USE SIGNAL ;" % (port % chain, port % chain,
+                                                                                     direction))
+    chain_lines = ["chain\tposition\tregister"]
+    for chain, order in enumerate(chains):
+        chain_lines += ["%d\t%d\t%s" % (chain, position, register) for position, register in enumerate(order)]
+    return cells, nets, special, pins, chain_lines
+
+
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def selftest_files(folder, fault):
@@ -415,7 +547,9 @@ def selftest_files(folder, fault):
     cells = int(round((0.52 * side * side - 8 * strip_w * strip_h - 784.48 * (336.46 + 191.34)) / 800.0))
     if fault == "utilization":
         cells = int(cells * 1.4)
-    components += [("u_core.cell%d" % n, "cell", 0, 0, "N") for n in range(cells)]
+    scan_cells, nets, special, pins, chain_lines = selftest_scan(fault)
+    components += [("u_core.cell%d" % n, "cell", 0, 0, "N") for n in range(cells - len(scan_cells))]
+    components += [(name, "cell", 0, 0, "N") for name in scan_cells]
     pad_lines = ["pin\tside\tposition\tinstance\tsignal\tcell"]
     pitch = (die - 640) / 16
     pin = 1
@@ -432,6 +566,10 @@ def selftest_files(folder, fault):
             components.append((name, "pad", x, y, orient))
             pad_lines.append("%d\t%s\t%d\t%s\tsig%d\tpad" % (pin, side_name, position, name, pin))
             pin += 1
+    for chain in range(SCAN_CHAINS):
+        along = die / 2 + (chain - SCAN_CHAINS) * 2 * pitch
+        components.append(("u_pad_scan_out_%d" % chain, "padOut", along, die - 320, "FS"))
+        components.append(("u_pad_scan_in_%d" % chain, "pad", along + pitch, die - 320, "FS"))
     blockages = []
     if fault != "keepout":
         for column in (0, 2):
@@ -444,27 +582,38 @@ def selftest_files(folder, fault):
                      % (n, left * units, int((bottom + 3.78 * n) * units), int(side / 0.48)))
     lines.append("COMPONENTS %d ;" % len(components))
     for name, master, x, y, orient in components:
-        lines.append("    - %s %s + FIXED ( %d %d ) %s ;" % (name, master, int(x * units), int(y * units), orient))
+        lines.append("    - %s %s + FIXED ( %d %d ) %s ;" % (def_name(name), master, int(x * units), int(y * units),
+                                                               orient))
     lines.append("END COMPONENTS")
     lines.append("BLOCKAGES %d ;" % len(blockages))
     for rect in blockages:
         lines.append("    - PLACEMENT + PARTIAL 50.0 RECT ( %d %d ) ( %d %d ) ;" % tuple(int(v * units) for v in rect))
     lines.append("END BLOCKAGES")
+    lines += ["PINS %d ;" % len(pins)] + pins + ["END PINS"]
+    for section, section_nets in (("SPECIALNETS", special), ("NETS", nets)):
+        lines.append("%s %d ;" % (section, len(section_nets)))
+        for net, connections in section_nets.items():
+            lines.append("    - %s %s + USE SIGNAL ;" % (def_name(net), " ".join(
+                "( %s %s )" % (def_name(inst), pin) for inst, pin in connections)))
+        lines.append("END %s" % section)
     lines.append("END DESIGN")
-    paths = {name: os.path.join(folder, name) for name in ("test.def", "test.lef", "pads.tsv", "config.mk")}
+    paths = {name: os.path.join(folder, name)
+             for name in ("test.def", "test.lef", "pads.tsv", "config.mk", "chains.tsv")}
     with open(paths["test.def"], "w") as out:
         out.write("\n".join(lines) + "\n")
     with open(paths["test.lef"], "w") as out:
         out.write(SELFTEST_LEF)
     with open(paths["pads.tsv"], "w") as out:
         out.write("\n".join(pad_lines) + "\n")
+    with open(paths["chains.tsv"], "w") as out:
+        out.write("\n".join(chain_lines) + "\n")
     with open(paths["config.mk"], "w") as out:
         out.write("export MIN_ROUTING_LAYER = Metal1\nexport MAX_ROUTING_LAYER = %s\nexport MACRO_CHANNEL_WIDTH = %d\n"
                   % ("Metal6" if fault == "layers" else "Metal5", channel))
     return paths
 
 
-def run_checks(def_path, floorplan_def, lefs, config, pads, stage):
+def run_checks(def_path, floorplan_def, lefs, config, pads, stage, chains=None):
     masters = read_lef(lefs)
     design = read_def(def_path)
     floorplan = read_def(floorplan_def) if floorplan_def else design
@@ -475,27 +624,31 @@ def run_checks(def_path, floorplan_def, lefs, config, pads, stage):
     channels = check_macros(report, design, masters)
     check_channels(report, design, channels, settings)
     check_layers(report, settings)
-    check_scan(report, design, stage)
+    check_scan(report, design, stage, chains)
     return report
 
 
 def selftest():
-    expected = {None: None, "orientation": "macro orientation", "row": "strip rows",
-                "pad": "pad sides", "keepout": "channel keep-outs", "layers": "routing layers",
-                "utilization": "utilization"}
+    expected = {None: None, "orientation": ("macro orientation", ""), "row": ("strip rows", ""),
+                "pad": ("pad sides", ""), "keepout": ("channel keep-outs", ""), "layers": ("routing layers", ""),
+                "utilization": ("utilization", ""), "chain": ("scan chains", "scan_out[1] leads back to scan_in[2]"),
+                "open": ("scan chains", "scan_out[3] leads back to no scan input"),
+                "head": ("scan chains", "chain 0 is headed by u_core.u_spi.bit_count[0]"),
+                "tail": ("scan chains", "chain 4 ends on synchronizer stage")}
     missed = []
     for fault, check in expected.items():
         with tempfile.TemporaryDirectory() as folder:
             paths = selftest_files(folder, fault)
             report = run_checks(paths["test.def"], None, [paths["test.lef"]], paths["config.mk"],
-                                paths["pads.tsv"], "placed")
+                                paths["pads.tsv"], "stitched", paths["chains.tsv"])
         failed = [line.split()[1] for line in report.lines if line.startswith("FAIL")]
         label = fault or "good floorplan"
         if fault is None and report.failed:
             missed.append("%s: failed %s" % (label, ", ".join(failed)))
-        elif fault is not None and not any(line.startswith("FAIL") and check in line for line in report.lines):
+        elif fault is not None and not any(line.startswith("FAIL") and check[0] in line and check[1] in line
+                                           for line in report.lines):
             missed.append("%s: the fault was not found" % label)
-        print("%-16s %s" % (label, "caught by " + check if fault else
+        print("%-16s %s" % (label, "caught by " + check[0] if fault else
                             ("passes" if not report.failed else "FAILS")))
     if missed:
         print("SELFTEST FAIL: " + "; ".join(missed))
@@ -512,6 +665,7 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--pads")
     parser.add_argument("--stage", choices=("floorplan", "placed", "stitched"), default="placed")
+    parser.add_argument("--chains", help="chain file of the stitched stage")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     if args.selftest:
@@ -520,7 +674,11 @@ def main():
         if not getattr(args, option) or not os.path.exists(getattr(args, option)):
             print("FAIL   inputs                 missing --%s" % option.replace("_path", ""))
             return 1
-    report = run_checks(args.def_path, args.floorplan_def, args.lef, args.config, args.pads, args.stage)
+    if args.stage == "stitched" and (not args.chains or not os.path.exists(args.chains)):
+        print("FAIL   inputs                 missing --chains, which the stitched stage needs")
+        return 1
+    report = run_checks(args.def_path, args.floorplan_def, args.lef, args.config, args.pads, args.stage,
+                        args.chains)
     print("\n".join(report.lines))
     print("FLOORPLAN CHECK %s: %d failed" % ("FAIL" if report.failed else "PASS", report.failed))
     return 1 if report.failed else 0
