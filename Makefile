@@ -105,7 +105,7 @@ include $(PROJECT_DIR)/flow/backend.mk
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \
 	  --floorplan-def $(BUILD)/floorplan.def --config $(PROJECT_DIR)/flow/config.mk --pads $(PAD_LIST) \
-	  $(addprefix --lef ,$(LAYOUT_LEFS))
+	  --stage stitched --chains $(BUILD)/scan_chains.tsv $(addprefix --lef ,$(LAYOUT_LEFS))
 
 check-floorplan-selftest:
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --selftest
@@ -258,6 +258,7 @@ tool-names:
 	@echo $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)
 
 include $(PROJECT_DIR)/tools/equiv.mk
+include $(PROJECT_DIR)/tests/netlist_sim.mk
 
 clean:
 	rm -rf $(BUILD)
