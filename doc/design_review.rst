@@ -101,7 +101,8 @@ later stage of the flow say so.
      - Older half first, new T/2 samples written in the frame tail, the two
        most recently evicted samples spilled to the call state.
      - reference model test of the sample addressing; bench run
-       ``eq_single`` with window checks of the spills
+       ``eq_single`` with window checks of the spills, on one call and then
+       on three neighbouring calls (``eq_neighbours``)
    * - R11
      - At a 60 ms bulk delay the far update needs x(n-512), which the ring no
        longer holds; with highway-first numbering a new transmit sample also

@@ -226,6 +226,8 @@ class FrameLog:
     active: list
     window_controls: int
     checks: int
+    older: set = field(default_factory=set)       # calls whose older half runs
+    t2_count: dict = field(default_factory=dict)  # at the frame start
 
 
 def slot_codes(stimulus, frame, law_of):
@@ -289,7 +291,11 @@ def run_case(case):
         jobs = chip.job_list()
         logs.append(FrameLog(jobs, [n for n, c in enumerate(chip.calls) if c.active],
                              sum(1 for address, _ in events if address == model.REG_CS_CTRL),
-                             sum(1 for when, _, _ in case.checks if when == frame)))
+                             sum(1 for when, _, _ in case.checks if when == frame),
+                             {n for n, c in enumerate(chip.calls)
+                              if c.active and c.phase == model.PHASE_OLDER},
+                             {n: model.get_field(c.words, "t2_count")
+                              for n, c in enumerate(chip.calls) if c.active}))
         records += chip.run_frame(frame)
         for number in case.lines:
             states.setdefault(number, []).append(list(chip.calls[number].words))
@@ -404,6 +410,18 @@ def choose_clock(case, logs, check_values):
             raise RuntimeError(f"{case.name}: no PCM clock fits: {hard[0]}")
 
 
+def spill_halves(logs, lanes):
+    # Older halves that run in the first lane of their round and read both spills.
+    count = 0
+    for log in logs:
+        placed = model.job_rounds(log.jobs, lanes)
+        for index, (call, job) in enumerate(log.jobs):
+            first = index == 0 or placed[index - 1] != placed[index]
+            if job == "eq" and first and call in log.older and log.t2_count[call] >= 34:
+                count += 1
+    return count
+
+
 # OUTPUT
 
 def write_hex(path, words, digits, comments=None):
@@ -452,6 +470,7 @@ def write_case(case, out):
                         sim_cycles=round(sim_cycles), warnings=soft,
                         residual=[(f, model.unpack_word(2, v)["e_prev"])
                                   for f, c, w, v in checks if w == 2],
+                        lane0_spills=spill_halves(logs, 2),
                         t2_max=max(model.get_field(words, "t2_count")
                                    for series in states.values() for words in series))
 
@@ -530,6 +549,31 @@ def eq_single():
     case.checks += [(frame, call, word) for frame, word in (
         (34, 6), (35, 7), (36, 1), (37, 4), (38, 6), (39, 5), (40, 7), (41, 5), (43, 6), (45, 5),
         (47, 4), (49, 5))]
+    return case
+
+
+def eq_neighbours():
+    # Three neighbouring calls at different symbol rates. When a call has no half due,
+    # the next call's older half opens a round, so at two lanes it runs in the first lane.
+    # The first two calls are never the last of the tail, so their spills are written back
+    # while the next call's samples are read.
+    rng = random.Random(707)
+    case = Case("eq_neighbours", frames=56, seed=7)
+    calls = {11: TSTEP_2400, 12: TSTEP_3429, 13: 20000}
+    for call, tstep in calls.items():
+        case.lines[call] = Line(transmit_dbm0=-11, far_end_dbm0=-12,
+                                far_end_baud=2400 if tstep == TSTEP_2400 else 3429,
+                                near_echo=near_echo(rng, 10, 12), far_delay=call - 4,
+                                far_gain=0.06, far_taps=far_taps(rng), far_offset_hz=0.3)
+        case.window_write(case.config, call, 0, word0(bulk_delay=call - 8, near_shift=4,
+                                                      far_shift=4, loop_k1=7, loop_k2=11,
+                                                      eq_shift=1, np_shift=3, slicer_shift=10,
+                                                      slicer_levels=3))
+        case.window_write(case.config, call, 1, word1(tstep_frac=tstep))
+    case.config += enable_words(calls)
+    case.checks += [(frame, call, word) for frame, call, word in (
+        (20, 11, 6), (30, 12, 7), (42, 12, 5), (44, 13, 5), (46, 12, 5), (48, 13, 5),
+        (50, 12, 5), (52, 13, 6), (54, 12, 5), (55, 13, 5))]
     return case
 
 
@@ -651,7 +695,7 @@ def lanes_any():
     return case
 
 
-CASES = (workload, eq_single, bulk480, window, reuse, lanes_any)
+CASES = (workload, eq_single, eq_neighbours, bulk480, window, reuse, lanes_any)
 
 
 def main():
@@ -672,6 +716,9 @@ def main():
               f"{summary['checks']} checks, {summary['config']} config writes, "
               f"{summary['events']} events, t2_count up to {summary['t2_max']}, "
               f"about {summary['sim_cycles']} clk cycles")
+        if summary["lane0_spills"]:
+            print(f"  {summary['lane0_spills']} older halves with both spills in use open a "
+                  f"round at LANES 2")
         for text in summary["warnings"]:
             print(f"  timing margin: {text}")
         residual = summary["residual"]

@@ -81,10 +81,11 @@ module laoag_dp_tb;
   );
 
   pcm_source u_pcm (
-    .pcm_clk(pcm_clk),
-    .pcm_fs (pcm_fs),
-    .pcm_rx (pcm_rx),
-    .pcm_tx (pcm_tx)
+    .test_clk(clk),
+    .pcm_clk (pcm_clk),
+    .pcm_fs  (pcm_fs),
+    .pcm_rx  (pcm_rx),
+    .pcm_tx  (pcm_tx)
   );
 
   spi_master u_spi (
@@ -130,8 +131,9 @@ module laoag_dp_tb;
   end
 
   // PORT ASSERTIONS
+  // In test mode the SPI port runs on clk and scan owns its resets, so the rule does not hold.
   miso_idle: assert property (
-    @(posedge clk) spi_cs_n |-> !spi_miso
+    @(posedge clk) disable iff (test_mode) spi_cs_n |-> !spi_miso
   ) else $error("spi_miso high while spi_cs_n is high");
 
   // VERDICT
@@ -1012,11 +1014,38 @@ module laoag_dp_tb;
     end
   endtask
 
+  // SLOW CORE CLOCK
+  // With clk at 1/32 of its rate the core answers a request after the SPI side has moved on.
+  // A write's held word must then stand while the next frame starts, and a read that has
+  // no answer by its 16th edge returns 0 and leaves LAST_REFUSED set, even though its
+  // answer comes later in the same frame. Both reads are made, since the answer toggle
+  // moves one way in the first and the other way in the second.
+  localparam real SLOW_CLOCK = 32.0;
+
+  task automatic slow_clock_accesses();
+    realtime nominal;
+    nominal = clk_period;
+    change_clock(SLOW_CLOCK * nominal);
+    write_register(ADDR_IRQ_EN, 32'h0000_0001);
+    write_register(ADDR_LAW_HI, 32'h8421_0000);
+    #(20.0 * clk_period);
+    for (int read = 0; read < 2; read++) begin
+      next_refused = 1'b1;
+      check_register(ADDR_ID, 32'h0, '1, "ID read with no answer by its 16th edge");
+      #(20.0 * clk_period);
+    end
+    change_clock(nominal);
+    check_register(ADDR_IRQ_EN, 32'h0000_0001, '1, "first of two writes at a slow clk");
+    check_register(ADDR_LAW_HI, 32'h8421_0000, '1, "second of two writes at a slow clk");
+    write_register(ADDR_LAW_HI, 32'h0);
+    write_register(ADDR_IRQ_EN, 32'h0);
+  endtask
+
   task automatic test_cs_framing();
     if (!load_case(CUT_CASE)) begin
       return;
     end
-    watchdog_ns = 4.0 * (case_frames + 8) * 512.0 * case_half_period + 4.0e6;
+    watchdog_ns = 4.0 * (case_frames + 8) * 512.0 * case_half_period + 8.0e6;
     cut_step = 0;
     hook = HOOK_CUTS;
     run_case(CUT_CASE, 1'b1);
@@ -1024,6 +1053,7 @@ module laoag_dp_tb;
     if (cut_step < CUT_STEPS) begin
       fail($sformatf("cs_framing: %0d of %0d steps made during the case", cut_step, CUT_STEPS));
     end
+    slow_clock_accesses();
   endtask
 
   // TRAFFIC FOR RESETS
@@ -1127,6 +1157,68 @@ module laoag_dp_tb;
 
     // Replay from frame 0
     run_case(TRAFFIC_CASE, 1'b0);
+    test_mode_capture();
+  endtask
+
+  // TEST MODE CAPTURE
+  // In test mode the PCM port is clocked from clk and samples its inputs at the rising edge,
+  // as it does on pcm_clk. pcm_fs changes early in each clk cycle and the data late, so a port
+  // that sampled anywhere else would take every code a bit off. The received samples are read
+  // back through the window once the chip is in operation again.
+  int test_calls [0:3] = '{0, 1, 62, 63};
+
+  function automatic logic [15:0] mulaw_sample(input logic [7:0] code);
+    logic [7:0] inverted;
+    int magnitude;
+    inverted = ~code;
+    magnitude = ((inverted & 8'h0F) << 3) + 32'h84;
+    magnitude = magnitude << ((inverted & 8'h70) >> 4);
+    return inverted[7] ? 16'(32'h84 - magnitude) : 16'(magnitude - 32'h84);
+  endfunction
+
+  function automatic logic [7:0] test_code(input int call);
+    return 8'(8'h36 + 37 * call);
+  endfunction
+
+  task automatic test_mode_capture();
+    logic [63:0] value;
+    int call;
+    write_register(ADDR_CALL_EN_LO, 32'h0);
+    write_register(ADDR_CALL_EN_HI, 32'h0);
+    write_register(ADDR_LAW_LO, 32'h0);
+    write_register(ADDR_LAW_HI, 32'h0);
+    for (int slot = 0; slot < 32; slot++) begin
+      u_pcm.slot_words[slot] = {test_code(2 * slot), test_code(2 * slot + 1),
+                                ~test_code(2 * slot), ~test_code(2 * slot + 1)};
+    end
+    u_pcm.data_frames = 1;
+    u_pcm.test_sync_delay = 0.2 * clk_period;
+    u_pcm.test_data_delay = 0.7 * clk_period;
+
+    // The clocks are switched while both are low.
+    wait (!pcm_clk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    u_pcm.test_clocked = 1'b1;
+    repeat (32) @(posedge clk);
+    u_pcm.start(1);
+    wait (!u_pcm.framing);
+    repeat (64) @(posedge clk);
+    wait (!pcm_clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    u_pcm.test_clocked = 1'b0;
+
+    // spi_cs_n clears the SPI frame state only once test_mode is low, so the next frame waits.
+    repeat (16) @(posedge clk);
+    for (int index = 0; index < 4; index++) begin
+      call = test_calls[index];
+      window_read(call, 2, value, "test mode capture");
+      if (value[15:0] !== mulaw_sample(test_code(call))) begin
+        fail($sformatf("rx of call %0d captured in test mode: %04h, expected %04h from code %02h",
+                       call, value[15:0], mulaw_sample(test_code(call)), test_code(call)));
+      end
+    end
   endtask
 
   // ACCESSES IN A SOFT RESET
@@ -1653,13 +1745,36 @@ module laoag_dp_tb;
   endtask
 
   // PLAIN CASES
+  function automatic realtime case_time();
+    return 2.0 * (case_frames + 8) * 512.0 * case_half_period + config_count * 12000.0 + 2.0e6;
+  endfunction
+
   task automatic test_case(input string name);
     if (!load_case(name)) begin
       return;
     end
-    watchdog_ns = 2.0 * (case_frames + 8) * 512.0 * case_half_period + config_count * 12000.0 + 2.0e6;
+    watchdog_ns = case_time();
     hook = HOOK_NONE;
     run_case(name, 1'b1);
+  endtask
+
+  // The second case runs three calls, so an older half may open a round and a call's spills
+  // are written back while the next call's samples are read.
+  task automatic test_eq_cases();
+    realtime neighbours_time;
+    hook = HOOK_NONE;
+    if (!load_case("eq_neighbours")) begin
+      return;
+    end
+    neighbours_time = case_time();
+    if (!load_case("eq_single")) begin
+      return;
+    end
+    watchdog_ns = case_time() + neighbours_time;
+    run_case("eq_single", 1'b1);
+    if (load_case("eq_neighbours")) begin
+      run_case("eq_neighbours", 1'b1);
+    end
   endtask
 
   task automatic test_workload();
@@ -1696,7 +1811,8 @@ module laoag_dp_tb;
       "cs_framing": test_cs_framing();
       "window": test_window();
       "spi_read": test_spi_read();
-      "eq_single", "bulk480", "reuse", "lanes_any": test_case(test_name);
+      "eq_single": test_eq_cases();
+      "eq_neighbours", "bulk480", "reuse", "lanes_any": test_case(test_name);
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();

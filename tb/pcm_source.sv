@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module pcm_source (
+  input  logic       test_clk,            // steps the bits while the chip is in test mode
   output logic       pcm_clk,
   output logic       pcm_fs,
   output logic [1:0] pcm_rx,
@@ -14,6 +15,9 @@ module pcm_source (
   logic [31:0] slot_words [0:MAX_WORDS-1];  // frame * 32 + slot: rx0, rx1, tx0, tx1 codes
   int          data_frames;               // frames with slot data, idle codes after them
   logic [63:0] a_law;                     // law of each call, for the idle codes
+  bit          test_clocked;              // bits step on test_clk rather than pcm_clk
+  realtime     test_sync_delay;           // after a test_clk rise: pcm_fs changes
+  realtime     test_data_delay;           // and then the data
 
   // CONTROL
   bit framing;                            // frame syncs are being sent
@@ -31,6 +35,9 @@ module pcm_source (
     half_period = 244.140;
     data_frames = 0;
     a_law = '0;
+    test_clocked = 1'b0;
+    test_sync_delay = 0.0;
+    test_data_delay = 0.0;
     framing = 1'b0;
     start_request = 1'b0;
     sync_limit = 0;
@@ -81,8 +88,13 @@ module pcm_source (
     start_request = 1'b0;
   endtask
 
+  // In test mode the chip clocks its PCM port from clk, so the bits follow that clock.
+  logic step_clk;
+
+  assign step_clk = test_clocked ? test_clk : pcm_clk;
+
   // FRAME SYNC LOG
-  always @(posedge pcm_clk) begin
+  always @(posedge step_clk) begin
     if (pcm_fs) begin
       frame_starts.push_back($realtime);
       frames_started++;
@@ -91,11 +103,15 @@ module pcm_source (
 
   // SERIAL DATA
   // Inputs change some time after each rise and are sampled at the next one.
-  always @(posedge pcm_clk) begin
+  always @(posedge step_clk) begin
     logic [31:0] word;
     int slot;
     int position;
-    #(half_period < 200.0 ? half_period / 2.0 : 100.0);
+    if (test_clocked) begin
+      #(test_sync_delay);
+    end else begin
+      #(half_period < 200.0 ? half_period / 2.0 : 100.0);
+    end
 
     if (start_request && !framing) begin
       framing = 1'b1;
@@ -119,6 +135,9 @@ module pcm_source (
       position = 7 - bit_index % 8;
       word = slot_word(frame, slot);
       pcm_fs = (bit_index == 0);
+      if (test_clocked) begin
+        #(test_data_delay - test_sync_delay);
+      end
       pcm_rx[0] = word[24 + position];
       pcm_rx[1] = word[16 + position];
       pcm_tx[0] = word[8 + position];
