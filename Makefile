@@ -242,7 +242,7 @@ check-pads:
 # The last line must be SIGNOFF PASS or PARTIAL. Rows in signoff/pending may stand.
 check-function:
 	@mkdir -p $(CI_DIR)
-	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --only lock,design,bench,mutants \
+	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --only lock,design,bench,coverage,mutants \
 	  --out $(CI_DIR)/function -j 4 2>&1 | tee $(CI_DIR)/function.log
 	@tail -n 1 $(CI_DIR)/function.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' \
 	  || { echo "check-function: the verdict is not SIGNOFF PASS or PARTIAL"; exit 1; }
