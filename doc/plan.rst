@@ -626,7 +626,13 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously. It is released through one reset synchronizer
-on ``clk`` and one on ``pcm_clk``. It resets every register in the chip.
+on ``clk`` and one on ``pcm_clk``. It resets every control register: state,
+counters, valid flags, toggles, port registers and the SRAM pin registers
+that start, direct or mask an access. Data-path registers and held words are
+not reset, since a reset valid flag or a state qualifies every use of them
+(5,382 of the 7,952 registers in run ``grt_channels``). Every chip output and
+every SRAM control pin is therefore known from reset on, as the four-state
+simulation shows (*Laoag-DP scan*, Four-state simulation).
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +641,7 @@ on ``clk`` and one on ``pcm_clk``. It resets every register in the chip.
      - What it resets
      - What the ports do
    * - ``rst_n``
-     - everything
+     - every control register
      - nothing is accepted; outputs low
    * - soft reset (``CTRL.SOFT_RESET``)
      - the core logic behind the crossings, for 256 ``clk`` cycles (2.9 us)

@@ -156,6 +156,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend order {*}[lindex $item 2]
     }
   }
+  # The tail drives scan_out, which must be low while rst_n is low and known after reset, so
+  # the chain ends on the nearest register with a reset of its own.
+  set tail [llength $order]
+  while {[incr tail -1] > 0} {
+    set inst [lindex $order $tail]
+    set name [$inst getName]
+    if {$name in $followers || [dict exists $second_stage $name] || $inst in $heads} {
+      continue
+    }
+    set reset [[$inst findITerm RESET_B] getNet]
+    if {$reset == "NULL"} {
+      continue
+    }
+    set driver [$reset getFirstOutput]
+    if {$driver != "NULL" && ![string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+  }
+  if {$tail <= 0} {
+    utl::error FLW 932 "Chain $chain has no register with a reset to end on."
+  }
+  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
   lappend chains $order
 }
 

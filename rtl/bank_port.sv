@@ -80,9 +80,15 @@ module bank_port #(
     wdata_q <= select_wdata;
   end
 
+  // The mask is reset, so the macro's mask pins are known from reset on, though it reads them only
+  // in a write.
   if (WRITE_MASK) begin : gen_mask
-    always_ff @(posedge gclk) begin
-      wmask_q <= select_wmask;
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        wmask_q <= '0;
+      end else begin
+        wmask_q <= select_wmask;
+      end
     end
   end else begin : gen_whole
     assign wmask_q = 64'hFFFF_FFFF_FFFF_FFFF;
