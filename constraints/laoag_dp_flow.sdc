@@ -50,6 +50,9 @@ set_load 10.0 [all_outputs]
 # covers the reset synchronizers, the SPI registers that it releases directly and, in test
 # mode, every reset pin.
 set_max_delay 11.428 -ignore_clock_latency -from [get_ports rst_n]
+# The SPI registers that rst_n releases directly recover while spi_sck is idle, and the first
+# spi_cs_n fall comes at least 1 us after the release, so their bound is half an spi_sck period.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks spi_sck]
 # Removal is not checked against a clock that rst_n does not follow.
 set_false_path -hold -from [get_ports rst_n]
 

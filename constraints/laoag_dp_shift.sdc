@@ -30,7 +30,8 @@ set_input_delay -clock clk -min 10.0 $tester_inputs
 set_output_delay -clock clk -max 10.0 [all_outputs]
 set_output_delay -clock clk -min 0.0 [all_outputs]
 
-# rst_n reaches every reset pin through the test muxes and follows no clock. Its spread is
-# bounded to 11.428 ns, as in operation, and removal is not checked.
-set_max_delay 11.428 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n reaches every reset pin through the test muxes and follows no clock. The tester
+# changes it up to 20 ns after a clk edge, like its other inputs, so the release must reach
+# every reset pin within the 30 ns left before the next edge. Removal is not checked.
+set_max_delay 30.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -197,8 +197,12 @@ synchronizer on ``clk`` and one on ``pcm_clk``.
      - 11.428 ns
    * - ``rst_n``
      - port
-     - every register it resets
+     - the reset synchronizers
      - 11.428 ns
+   * - ``rst_n``
+     - port
+     - the SPI registers that it releases
+     - 50 ns
 
 Each pair of clocks is bounded with ``set_max_delay -ignore_clock_latency`` and its hold check
 is removed with ``set_false_path -hold``. No false path or clock group removes the bound.
@@ -217,10 +221,15 @@ kit mux cell. Built of gates, a glitch-free mux keeps a consensus term that case
 cannot remove, and ``rst_n`` then reaches every core register in operation, both in timing and
 in the crossing check.
 
-``rst_n`` has no input delay. Its release is bounded to one ``clk`` period from the pin to every
-register that it resets directly: the reset synchronizers and the SPI registers that are
-released by ``rst_n`` while ``spi_sck`` is idle. In test mode it reaches every reset pin through
-the test muxes, and the same bound holds there. Removal is not checked, since ``rst_n``
+``rst_n`` has no input delay. Its release is bounded to one ``clk`` period from the pin to the
+reset synchronizers. The SPI registers that it releases directly have 50 ns, half an
+``spi_sck`` period: they recover while ``spi_sck`` is idle, and the first ``spi_cs_n`` fall
+comes at least 1 us after the release (*Laoag-DP interface*, Reset and start-up). The SPI
+pads stand at the north-east corner and ``rst_n`` at the south side, and the wire between them
+takes 11 ns at the slow corner (run ``place_gaps``), so one ``clk`` period was no bound for
+them. In test mode ``rst_n`` reaches every reset pin through the test muxes. The tester changes it up
+to 20 ns after a ``clk`` edge, like its other inputs, so the shift mode bounds it to the 30 ns
+left before the next edge. Removal is not checked, since ``rst_n``
 follows no clock.
 
 Test mode
