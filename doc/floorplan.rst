@@ -113,13 +113,18 @@ Keep-outs
 - Each macro is covered by a hard placement blockage with a 10 um halo, and
   2 um on its pin edge so that the bank interface registers can stand at the
   pins.
+- The gap between the two pairs of strips, the gap between the rows and the
+  margin above the north row (but for the SPI corner) hold no cells. They
+  carry wires between the channels and to the north pads, and cells placed
+  there overflowed global routing (run ``grt_gaps``).
 - Each channel, from the middle row's pin edges to the north row's top, is
   under a partial blockage of 50% density, so that only the bank interfaces
   and a little other logic settle there and the buses keep their tracks.
 - The serial ports' pad-side registers are held in regions next to their
   pads: the PCM registers on ``pcm_clk`` in the band west of the strips and a
-  300 um block below near0, the SPI registers on ``spi_sck`` in the band east
-  of hist3 and above it, and the host port's output registers in the band
+  300 um block below near0, the SPI registers on ``spi_sck`` and the gates
+  that make their reset in the north 400 um of the band east of hist3 and
+  above hist3, and the host port's output registers in the band
   east of the strips and a block below eq. The SPI frame state must be near
   its pads, because ``spi_cs_n`` resets it only 5 ns before the next rising
   ``spi_sck`` edge.

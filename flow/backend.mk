@@ -10,7 +10,7 @@ CLOCK_REPORT_LIBS = CLOCK_REPORT_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_REPORT_FAST_LIBS
 
 # CLOCK TREE
 # Detailed placement of the repaired placement, then the trunk, the tree and the repair on it.
-CTS_INPUTS = $(STAMPS)/place.sum $(FLOW_SDC) $(addprefix $(PROJECT_DIR)/,flow/config.mk flow/cts.tcl \
+CTS_INPUTS = $(STAMPS)/place.sum $(FLOW_SDC) $(addprefix $(PROJECT_DIR)/,flow/config.mk flow/detail_place.tcl flow/cts.tcl \
   tools/clock_tree.tcl)
 
 $(STAMPS)/cts.sum: $(BUILD)/placed.def FORCE
@@ -59,15 +59,19 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
 finish: $(RESULTS)/6_final.gds
 
 # CLOCK REPORT
-# The report is read at the latest stage that the build has reached.
+# The report is read after the tree and after routing, each at both corners, into runs/. A
+# stage that the build has not reached counts as a miss.
+CLOCK_REPORT_RUN ?=
+
 clock-report:
-	@stage=cts; db=4_cts.odb; \
-	if [ -f $(RESULTS)/5_route.odb ]; then stage=route; db=5_route.odb; \
-	elif [ -f $(RESULTS)/5_1_grt.odb ]; then stage=grt; db=5_1_grt.odb; fi; \
-	CLOCK_REPORT_DB=$(RESULTS)/$$db CLOCK_REPORT_STAGE=$$stage \
-	  CLOCK_REPORT_OUT=$(PROJECT_DIR)/runs/clock_report.rst $(CLOCK_REPORT_LIBS) $(CLOCK_REPORT) \
-	  > $(BUILD)/clock_report.log 2>&1; status=$$?; grep -E "^(MISS|PASS|Error)" $(BUILD)/clock_report.log; \
-	  [ $$status -eq 0 ]
+	@status=0; for stage in cts route; do \
+	  db=$(RESULTS)/4_cts.odb; if [ $$stage = route ]; then db=$(RESULTS)/5_route.odb; fi; \
+	  if [ ! -f $$db ]; then echo "MISS $$stage: no $$db"; status=1; continue; fi; \
+	  CLOCK_REPORT_DB=$$db CLOCK_REPORT_STAGE=$$stage CLOCK_REPORT_RUN=$(CLOCK_REPORT_RUN) \
+	    CLOCK_REPORT_OUT=$(PROJECT_DIR)/runs/clock_report_$$stage.rst $(CLOCK_REPORT_LIBS) $(CLOCK_REPORT) \
+	    > $(BUILD)/clock_report_$$stage.log 2>&1 || status=1; \
+	  grep -E "^(MISS|PASS|Error)" $(BUILD)/clock_report_$$stage.log | sed "s/^/$$stage: /"; \
+	done; [ $$status -eq 0 ]
 
 # A skew limit of 0.01 ns must make the report fail and name the miss.
 clock-report-selftest: $(RESULTS)/4_cts.odb

@@ -83,11 +83,14 @@ export PDN_STRAP_OFFSET  = 20.0
 export SRAM_STRIPE_PITCH = 11.24
 
 # PLACE
-export PLACE_DENSITY          = 0.60
+# The logic fills about a quarter of the south band. At 0.60 the placer packed the lanes under
+# the middle of the macro rows and global routing overflowed there.
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/resize_report.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 
 # SCAN CHAINS
 # The chains are stitched by location after global placement, ahead of the first repair, which

@@ -27,6 +27,20 @@ if {![info exists ::clock_tree_planned]} {
   set centroid_y [expr {round($sum_y / $sink_count)}]
   puts "Clock sinks: $sink_count, centroid at [expr {$centroid_x / $dbu}] [expr {$centroid_y / $dbu}] um"
 
+  # REGIONS
+  # The placement regions have placed their registers and are removed before the tree. With
+  # them in place, the tree builder put the leaf buffers of the SPI and host registers in the
+  # east strip across the SRAMs, up to 700 um away, though the strip was at most a fifth full,
+  # and the slowest slew at a register rose from 153 to 304 ps.
+  foreach group [$block getGroups] {
+    if {[$group getRegion] != "NULL"} {
+      odb::dbGroup_destroy $group
+    }
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+
   # TREE
   # The tree builder lays the trunk itself, buffering the long way from the pad while it builds
   # the tree. A trunk laid by hand ahead of it left the registers 1.6 ns apart, against 0.9 ns.
@@ -49,7 +63,9 @@ if {[env_var_exists_and_non_empty CLOCK_TREE_TOOL_TCL]} {
 
 # KEEP THE TREE
 # Timing repair otherwise resizes the tree's buffers and gates for data slack. Left free, it
-# took the skew from 0.45 to 2.5 ns and the latest sink from 4.3 to 6.3 ns.
+# took the skew from 0.45 to 2.5 ns and the latest sink from 4.3 to 6.3 ns. The cells are also
+# made firm, because dont_touch does not keep legalization from moving them, and on a crowded
+# placement it moved tree buffers several hundred microns from their sinks.
 set tree_cells 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -57,7 +73,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set_dont_touch [get_cells [[$iterm getInst] getName]]
+      set inst [$iterm getInst]
+      set_dont_touch [get_cells [$inst getName]]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
       incr tree_cells
     }
   }

@@ -20,6 +20,19 @@ proc place_at {inst x y orient} {
   set grid [[ord::get_db_tech] getManufacturingGrid]
   $inst setOrient $orient
   $inst setLocation [expr {$grid * round($x * $dbu / $grid)}] [expr {$grid * round($y * $dbu / $grid)}]
+
+  # A turned macro's pins stand in one column on Metal2, only 0.26 um wide, so the router
+  # reaches them only where a Metal2 track runs through that column.
+  if {[string match *R90 $orient]} {
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+    lassign [$tracks getGridPatternX 0] origin count step
+    set offset [expr {($pin_x - $origin) % $step}]
+    set shift [expr {$offset > $step / 2 ? $step - $offset : -$offset}]
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + $shift}] $bottom
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -129,4 +142,21 @@ foreach column {0 2} {
   set right [expr {[lindex $column_x $column] + $strip_width + $channel - $pin_halo}]
   create_blockage -region [list $left $channel_bottom $right $channel_top] \
     -max_density $::env(MACRO_CHANNEL_DENSITY)
+}
+
+# ROUTING GAPS
+# The gap between the two pairs of strips, the gap between the rows and the margin above the
+# north row carry wires between the channels and to the north pads. Cells placed there held
+# the lane logic away from the south band and overflowed global routing at up to twice
+# the gaps' capacity, so they hold no cells. The margin above the east strip stays open for
+# the SPI frame registers, next to their pads.
+set middle_top [expr {$middle_y + $strip_height}]
+set north_top  [expr {$north_y + $strip_height}]
+create_blockage -region [list [expr {[lindex $column_x 1] + $strip_width}] $middle_y \
+  [lindex $column_x 2] $core_top]
+foreach x $column_x {
+  create_blockage -region [list $x $middle_top [expr {$x + $strip_width}] $north_y]
+}
+foreach x [lrange $column_x 0 2] {
+  create_blockage -region [list $x $north_top [expr {$x + $strip_width}] $core_top]
 }

@@ -75,9 +75,42 @@ make_region pcm_region $pcm_registers [list \
   [list $core_left [lindex $near0 1] [lindex $near0 0] [lindex $hist0 3]] \
   [list $core_left [expr {[lindex $near0 1] - $band}] [lindex $near0 2] [lindex $near0 1]]]
 
+# The gates that make the SPI registers' reset from spi_cs_n and rst_n stand with them too,
+# since spi_cs_n rises only 5 ns ahead of the next spi_sck edge. The region keeps to the
+# corner by the SPI pads for the same reason.
+proc reset_gates {net depth} {
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL" || $depth == 0} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$inst getGroup] != "NULL"
+      || [regexp {IOPad|tie} [$master getName]] || [llength [$master getMTerms]] > 6} {
+    return {}
+  }
+  set gates [list $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      lappend gates {*}[reset_gates [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $gates
+}
+
 set spi_registers [registers_on [output_net u_core.u_spi_clk_mux.u_mux X]]
-make_region spi_region $spi_registers [list \
-  [list [lindex $hist3 2] [lindex $hist3 1] $core_right $core_top] \
+set spi_gates {}
+foreach register $spi_registers {
+  set reset [$register findITerm RESET_B]
+  if {$reset != "NULL" && [$reset getNet] != "NULL"} {
+    lappend spi_gates {*}[reset_gates [$reset getNet] 4]
+  }
+}
+set spi_gates [lsort -unique $spi_gates]
+puts "SPI reset gates: [llength $spi_gates]"
+set spi_depth [expr {round(400 * [$block getDbUnitsPerMicron])}]
+make_region spi_region [concat $spi_registers $spi_gates] [list \
+  [list [lindex $hist3 2] [expr {$core_top - $spi_depth}] $core_right $core_top] \
   [list [lindex $hist3 0] [lindex $hist3 3] [lindex $hist3 2] $core_top]]
 
 # The host port's output registers are those that drive its pads.
@@ -93,3 +126,28 @@ foreach pad [$block getInsts] {
 make_region host_region $host_registers [list \
   [list [lindex $eq 2] $core_bottom $core_right [lindex $hist3 1]] \
   [list [lindex $eq 0] [expr {[lindex $eq 1] - $band}] [lindex $eq 2] [lindex $eq 1]]]
+
+# BANK PIN REGISTERS
+# Each strip's pin registers stand in a 60 um band of the channel along its pin edge, beside
+# the macro. Left to the placer, they gathered at the channel mouth, so that every macro pin ran
+# the length of the channel and the channels needed twice their tracks. The middle of the
+# channel stays free for repair buffers, which a region does not admit.
+set half_channel [expr {round(60 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^u_core\.u_bank_([a-z0-9]+)\.} [$inst getName] -> bank]} {
+    continue
+  }
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R90     { set edge [list [$box xMax] [$box yMin] [expr {[$box xMax] + $half_channel}] [$box yMax]] }
+    MXR90   { set edge [list [expr {[$box xMin] - $half_channel}] [$box yMin] [$box xMin] [$box yMax]] }
+    default { continue }
+  }
+  set registers {}
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isSequential] && [string match "u_core.u_bank_${bank}.*" [$cell getName]]} {
+      lappend registers $cell
+    }
+  }
+  make_region bank_${bank}_region $registers [list $edge]
+}

@@ -107,9 +107,11 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   exit 0
 }
 
+# The figures of each corner are passed in a file beside the database, in the build folder, so
+# that none is left beside a committed report.
 foreach corner $corners {
   set ::env(CLOCK_REPORT_CORNER) $corner
-  set ::env(CLOCK_REPORT_FIGURES) $::env(CLOCK_REPORT_OUT).$corner.tsv
+  set ::env(CLOCK_REPORT_FIGURES) [file rootname $::env(CLOCK_REPORT_DB)].clock_$corner.tsv
   file delete $::env(CLOCK_REPORT_FIGURES)
   if {[catch {exec [info nameofexecutable] -threads 4 -exit [info script] >@ stdout 2>@ stderr} message]} {
     puts "Error: the $corner corner session failed: $message"
@@ -162,6 +164,10 @@ puts $channel "The figures below were read from the layout after the stage\
   earliest late arrival at those pins, so the 5% derates do not enter it. The insertion delay\
   counts from the ``clk`` port, through its pad. Hold cells are those that hold repair and the\
   SRAM input step inserted."
+if {[info exists ::env(CLOCK_REPORT_RUN)]} {
+  puts $channel ""
+  puts $channel "The layout is that of the run ``$::env(CLOCK_REPORT_RUN)``."
+}
 foreach corner $corners {
   set title "[string totitle $corner] corner"
   puts $channel ""
