@@ -140,3 +140,27 @@ notes), the others with the SDC's 5% derates alone.
      - not routed
      - not routed
      - standard cells 1,068,125
+   * - ``cts_channels``, clock tree with the channel limits out of legalization
+     - clock tree and its repair, propagated clocks
+     - +0.653
+     - 0.0
+     - +0.100
+     - 0.090
+     - not routed
+     - 5,323,927
+   * - ``grt_first``, turned strips on the Metal2 tracks
+     - global route failed, 259,659 tracks of first overflow
+     - -0.301 (placement)
+     - -86.7 (placement)
+     - -0.749 (placement)
+     - not routed
+     - not routed
+     - 5,323,105
+   * - ``grt_channels``, bank pin registers at their pins
+     - global route, 6 tracks of overflow
+     - +0.976
+     - 0.0
+     - +0.100
+     - 6 tracks
+     - not routed
+     - 5,341,164 (placement)
