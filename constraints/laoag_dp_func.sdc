@@ -87,3 +87,8 @@ set_max_delay 11.428 -ignore_clock_latency -from [get_clocks clk] -to [get_clock
 set_false_path -hold -from [get_clocks pcm_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
+# One scan chain hops from a clk register to a pcm_clk register. In operation scan_en is low
+# and the hop carries nothing, and in test mode both registers run on clk, where the shift mode
+# times it, so here it only needs a bound like the other crossings.
+set_max_delay 11.428 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pcm_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pcm_clk]

@@ -195,6 +195,10 @@ synchronizer on ``clk`` and one on ``pcm_clk``.
      - ``clk``
      - ``spi_sck``
      - 11.428 ns
+   * - ``scan_en`` and one scan chain hop, unused in operation
+     - ``clk``
+     - ``pcm_clk``
+     - 11.428 ns
    * - ``rst_n``
      - port
      - the reset synchronizers

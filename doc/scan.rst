@@ -81,7 +81,7 @@ The chains are cut by location from the placed registers:
   ``reset_sync``) is followed at once by its second stage, whose scan input
   is taken from its own D net. The first stage then still feeds its second
   stage alone, and no chain ends on it.
-- Each chain ends on the register with its own reset that stands nearest the
+- Each chain ends on the clk register with its own reset that stands nearest the
   end of its last strip. ``scan_out`` is then low while ``rst_n`` is low and
   known after reset. Registers without a reset end chains 0 to 3 otherwise,
   and the four-state simulation found those outputs unknown.

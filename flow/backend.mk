@@ -1,4 +1,4 @@
-.PHONY: cts grt route finish clock-report clock-report-selftest
+.PHONY: cts grt route finish routed-image clock-report clock-report-selftest
 
 CLOCK_REPORT = $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/clock_report.tcl
 FAST_LIBS    = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -6,7 +6,8 @@ FAST_LIBS    = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
   $(foreach size,2048x64 1024x64 512x64,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
 CLOCK_REPORT_LIBS = CLOCK_REPORT_SLOW_LIBS="$(SLOW_LIBS)" CLOCK_REPORT_FAST_LIBS="$(FAST_LIBS)" \
   CLOCK_REPORT_SDC=$(FLOW_SDC) CLOCK_REPORT_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-  CLOCK_REPORT_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  CLOCK_REPORT_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+  CLOCK_REPORT_SPEF_DIR=$(PROJECT_DIR)/build/signoff/laoag_dp/parasitics
 
 # CLOCK TREE
 # Detailed placement of the repaired placement, then the trunk, the tree and the repair on it.
@@ -49,18 +50,30 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 route: $(RESULTS)/5_route.odb
 
 # FINISH
-# The final report and the merged GDS, still without seal ring and metal fill.
+# The final database, DEF and netlist, and the merged GDS, still without seal ring and metal
+# fill. The layout tool's extraction stops on the pad nets, whose port, pad and bond pad meet
+# only as overlapping pin shapes, so the final report runs without parasitics and sign-off
+# extracts on its own.
 $(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$(STAMPS)/route.sum,$(shell $(LAYOUT_TOOL) --version))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
-	$(FLOW) do-finish do-gds > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+	$(FLOW) RCX_RULES= do-finish do-gds > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
 
 finish: $(RESULTS)/6_final.gds
 
+# The routed picture shows Metal2 to Metal5 over the cells and macros.
+$(BUILD)/routed.png: $(RESULTS)/6_final.gds
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=$@ \
+	  LAYOUT_SHOW_LAYERS="Metal2 Metal3 Metal4 Metal5" LAYOUT_RESOLUTION=2 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(PROJECT_DIR)/flow/layout_image.tcl > $(BUILD)/routed_image.log 2>&1
+
+routed-image: $(BUILD)/routed.png
+
 # CLOCK REPORT
 # The report is read after the tree and after routing, each at both corners, into runs/. A
-# stage that the build has not reached counts as a miss.
+# stage that the build has not reached counts as a miss. The routed report reads the sign-off
+# run's parasitics of the final layout, so it runs after the sign-off command.
 CLOCK_REPORT_RUN ?=
 
 clock-report:

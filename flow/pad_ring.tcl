@@ -70,7 +70,30 @@ connect_by_abutment
 # The pad cells carry no bond opening, so each gets a 70 um bond pad on its outer edge.
 set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pads
-place_io_terminals [get_pins -of_objects $pads -filter "name == pad"]
+
+# PORTS
+# Each port is one pin on its bond pad's Metal5, so no signal pin stands above the routing
+# layers and the router's checker finds one pin a port.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach pad [$block getInsts] {
+  if {![string match IO_BOND_* [$pad getName]]} {
+    continue
+  }
+  set net [[$pad findITerm pad] getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box [$pad getBBox]
+    odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+  }
+}
 
 remove_io_rows
 global_connect

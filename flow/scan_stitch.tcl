@@ -157,12 +157,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   # The tail drives scan_out, which must be low while rst_n is low and known after reset, so
-  # the chain ends on the nearest register with a reset of its own.
+  # the chain ends on the nearest clk register with a reset of its own. scan_out is timed on
+  # clk, and a register of another domain there would make a crossing.
   set tail [llength $order]
   while {[incr tail -1] > 0} {
     set inst [lindex $order $tail]
     set name [$inst getName]
-    if {$name in $followers || [dict exists $second_stage $name] || $inst in $heads} {
+    if {$name in $followers || [dict exists $second_stage $name] || $inst in $heads
+        || [dict get $domain $name] ne "clk"} {
       continue
     }
     set reset [[$inst findITerm RESET_B] getNet]

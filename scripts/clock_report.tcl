@@ -25,7 +25,19 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   switch $::env(CLOCK_REPORT_STAGE) {
     cts { estimate_parasitics -placement }
     grt { estimate_parasitics -global_routing }
-    route { extract_parasitics -ext_model_file $::env(CLOCK_REPORT_RCX) }
+    route {
+      # The layout tool's extraction stops on the pad nets, so the routed figures come from
+      # the sign-off run's parasitics of the same layout where it has made them.
+      if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)]} {
+        set spef [glob -nocomplain [file join $::env(CLOCK_REPORT_SPEF_DIR) ${corner}_*.spef]]
+        if {[llength $spef] != 1} {
+          error "no single parasitics file for the $corner corner in $::env(CLOCK_REPORT_SPEF_DIR)"
+        }
+        read_spef [lindex $spef 0]
+      } else {
+        extract_parasitics -ext_model_file $::env(CLOCK_REPORT_RCX)
+      }
+    }
     default { error "unknown stage $::env(CLOCK_REPORT_STAGE)" }
   }
 

@@ -105,8 +105,8 @@ reason = "the slot's held word, taken into the slot queue when the synchronized 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_pcm.frame_ended"]
-reason = "the frame's held number, taken when the synchronized frame toggle changes"
+from = ["u_core.u_pcm.frame_ended", "u_core.u_pcm.frame_slots"]
+reason = "the frame's held number and its count of complete slots, both read only in the cycle in which the synchronized frame toggle changes"
 
 [[crossing]]
 scheme = "qualified"
