@@ -11,53 +11,44 @@ module host_checker (
 
   // SETTINGS
   realtime clk_period = 11.428;           // set by the bench from +period_ns
-  bit      cut_allowed;                   // a soft reset may cut the record in progress
+  bit      cut_allowed = 1'b0;            // a soft reset may cut the record in progress
 
   // RESULTS
   logic [47:0] records[$];                // complete records, oldest first
   realtime     record_times[$];
   logic [47:0] cut_records[$];            // records cut short, bytes left-aligned
   int          cut_lengths[$];
-  int          cut_count;                 // records cut short since time 0
-  int          last_cut_length;           // bytes of the last record cut short
-  int          record_starts;             // host_sync bytes seen
-  realtime     record_start_time;         // host_clk rise that sampled the last host_sync
-  int          errors;
-  string       first_error;
+  int          cut_count = 0;             // records cut short since time 0
+  int          last_cut_length = 0;       // bytes of the last record cut short
+  int          record_starts = 0;         // host_sync bytes seen
+  realtime     record_start_time = 0.0;   // host_clk rise that sampled the last host_sync
+  int          errors = 0;
+  string       first_error = "";
+
+  // RESET STATE
+  // Until rst_n has been seen low at a clk edge the chip runs from its start
+  // state, so nothing is judged and no record is taken before then.
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
 
   // PIN TIMING STATE
-  realtime last_rise;
-  realtime last_fall;
-  realtime last_change;
-  bit      clock_seen;                    // a full host_clk cycle since reset
-  bit      reset_seen;                    // rst_n was low since the last rise
-  bit      period_changed;                // the clk period changed since the last rise
+  realtime last_rise = 0.0;
+  realtime last_fall = 0.0;
+  realtime last_change = 0.0;
+  bit      clock_seen = 1'b0;             // a full host_clk cycle since reset
+  bit      reset_seen = 1'b1;             // rst_n was low since the last rise
+  bit      period_changed = 1'b0;         // the clk period changed since the last rise
 
   // RECORD STATE
-  logic [47:0] assembly;
-  int          assembled;                 // bytes of the record in progress
-  logic        previous_valid;
-  int unsigned byte_count;                // for the assertions, updated after each rise
-
-  initial begin
-    cut_allowed = 1'b0;
-    record_starts = 0;
-    cut_count = 0;
-    last_cut_length = 0;
-    record_start_time = 0.0;
-    errors = 0;
-    first_error = "";
-    last_rise = 0.0;
-    last_fall = 0.0;
-    last_change = 0.0;
-    clock_seen = 1'b0;
-    reset_seen = 1'b1;
-    period_changed = 1'b0;
-    assembly = '0;
-    assembled = 0;
-    previous_valid = 1'b0;
-    byte_count = 0;
-  end
+  logic [47:0] assembly = '0;
+  int          assembled = 0;             // bytes of the record in progress
+  logic        previous_valid = 1'b0;
+  int unsigned byte_count = 0;            // for the assertions, updated after each rise
 
   function automatic realtime setup_time();
     return 4.0 * clk_period - 20.0;
@@ -98,7 +89,7 @@ module host_checker (
 
   // CLOCK PULSE WIDTHS
   always @(posedge host_clk) begin
-    if (rst_n && !reset_seen && clock_seen && !period_changed) begin
+    if (armed && rst_n && !reset_seen && clock_seen && !period_changed) begin
       if ($realtime - last_fall < 2.0 * clk_period * 0.99) begin
         fail($sformatf("host_clk low for %0.3f ns", $realtime - last_fall));
       end
@@ -111,7 +102,7 @@ module host_checker (
     end
 
     // Setup at this edge: the last change must lie far enough before it.
-    if (rst_n && !reset_seen && last_change > last_rise && $realtime - last_change < setup_time()) begin
+    if (armed && rst_n && !reset_seen && last_change > last_rise && $realtime - last_change < setup_time()) begin
       fail($sformatf("setup of %0.3f ns, %0.3f ns needed", $realtime - last_change, setup_time()));
     end
     last_rise = $realtime;
@@ -120,7 +111,7 @@ module host_checker (
   end
 
   always @(negedge host_clk) begin
-    if (rst_n && clock_seen && !period_changed && $realtime - last_rise < 2.0 * clk_period * 0.99) begin
+    if (armed && rst_n && clock_seen && !period_changed && $realtime - last_rise < 2.0 * clk_period * 0.99) begin
       fail($sformatf("host_clk high for %0.3f ns", $realtime - last_rise));
     end
     last_fall = $realtime;
@@ -128,7 +119,7 @@ module host_checker (
 
   // Hold after the last rise: outputs must not move within HOLD_TIME of it.
   always @(host_data or host_valid or host_sync) begin
-    if (rst_n && clock_seen && $realtime - last_rise < HOLD_TIME) begin
+    if (armed && rst_n && clock_seen && $realtime - last_rise < HOLD_TIME) begin
       fail($sformatf("output change %0.3f ns after host_clk rose, hold is %0.1f ns",
                      $realtime - last_rise, HOLD_TIME));
     end
@@ -138,7 +129,7 @@ module host_checker (
   // RECORD ASSEMBLY
   // Sampling at the rise is safe because the outputs change one clk cycle later.
   always @(posedge host_clk) begin
-    if (rst_n) begin
+    if (armed && rst_n) begin
       if (host_sync && !host_valid) begin
         fail("host_sync without host_valid");
       end
@@ -198,22 +189,22 @@ module host_checker (
   end
 
   sync_opens_record: assert property (
-    @(posedge host_clk) disable iff (!rst_n)
+    @(posedge host_clk) disable iff (!armed || !rst_n)
     host_sync |-> host_valid && byte_count == 0
   ) else $error("host_sync not on the first byte of a record");
 
   six_bytes: assert property (
-    @(posedge host_clk) disable iff (!rst_n || cut_allowed)
+    @(posedge host_clk) disable iff (!armed || !rst_n || cut_allowed)
     (byte_count inside {[1:5]}) |-> host_valid && !host_sync
   ) else $error("record shorter than six bytes");
 
   idle_between_records: assert property (
-    @(posedge host_clk) disable iff (!rst_n)
+    @(posedge host_clk) disable iff (!armed || !rst_n)
     byte_count == 6 |-> !host_valid
   ) else $error("host_valid high right after a record");
 
   no_stray_byte: assert property (
-    @(posedge host_clk) disable iff (!rst_n)
+    @(posedge host_clk) disable iff (!armed || !rst_n)
     host_valid && !host_sync |-> (byte_count inside {[1:5]})
   ) else $error("record byte outside a record");
 
@@ -229,7 +220,7 @@ module host_checker (
   end
 
   host_clk_divided: assert property (
-    @(posedge clk) disable iff (!rst_n || cycles_since_release < 8)
+    @(posedge clk) disable iff (!armed || !rst_n || cycles_since_release < 8)
     host_clk != $past(host_clk, 2)
   ) else $error("host_clk is not clk divided by 4 with a 50%% duty cycle");
 
@@ -237,7 +228,7 @@ module host_checker (
   // be the first clk edge after host_clk rose. The multicycle paths from clk to
   // host_clk in the constraints hold only if this does.
   host_outputs_follow_host_clk: assert property (
-    @(posedge clk) disable iff (!rst_n || cycles_since_release < 2)
+    @(posedge clk) disable iff (!armed || !rst_n || cycles_since_release < 2)
     $changed({host_data, host_valid, host_sync}) |-> $past(host_clk) && !$past(host_clk, 2)
   ) else $error("host output changed other than in the clk cycle after a host_clk rise");
 

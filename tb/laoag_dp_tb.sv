@@ -105,10 +105,9 @@ module laoag_dp_tb;
   );
 
   // CORE CLOCK
-  realtime clk_period;
+  realtime clk_period = 11.428;
 
   initial begin
-    clk_period = 11.428;
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 11.428;
     end
@@ -132,13 +131,14 @@ module laoag_dp_tb;
 
   // PORT ASSERTIONS
   // In test mode the SPI port runs on clk and scan owns its resets, so the rule does not hold.
+  // Nothing is judged before the host checker is armed by the first reset.
   miso_idle: assert property (
-    @(posedge clk) disable iff (test_mode) spi_cs_n |-> !spi_miso
+    @(posedge clk) disable iff (test_mode || !u_host.armed) spi_cs_n |-> !spi_miso
   ) else $error("spi_miso high while spi_cs_n is high");
 
   // VERDICT
-  int    failures;
-  string first_failure;
+  int    failures = 0;
+  string first_failure = "";
 
   function automatic void fail(input string message);
     failures++;
@@ -163,11 +163,10 @@ module laoag_dp_tb;
   endtask
 
   // WATCHDOG
-  realtime watchdog_ns;
-  string   test_name;
+  realtime watchdog_ns = 0.0;
+  string   test_name = "none";
 
   initial begin
-    watchdog_ns = 0.0;
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
     fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_ns / 1000.0));
@@ -369,8 +368,8 @@ module laoag_dp_tb;
   // SPI ACCESS
   // One process makes and checks every frame, so that the transfer is not
   // inlined at each call site, which made the bench slow to compile.
-  bit          spi_request;
-  bit          spi_reply;
+  bit          spi_request = 1'b0;
+  bit          spi_reply = 1'b0;
   bit          request_read;
   logic [6:0]  request_address;
   logic [31:0] request_data;
@@ -385,18 +384,14 @@ module laoag_dp_tb;
   int          reply_done;
 
   // Expectations of the next frame alone, for one that meets a soft reset
-  bit          next_refused;              // its access is refused
-  bit          next_ready;                // CORE_READY in its status byte
+  bit          next_refused = 1'b0;       // its access is refused
+  bit          next_ready = 1'b1;         // CORE_READY in its status byte
 
   initial begin
     logic [63:0] mosi_bits;
     logic [63:0] miso_bits;
     logic [63:0] want;
     logic [63:0] care;
-    spi_request = 1'b0;
-    spi_reply = 1'b0;
-    next_refused = 1'b0;
-    next_ready = 1'b1;
     forever begin
       wait (spi_request != spi_reply);
       mosi_bits = request_read ? {1'b1, request_address, IGNORED_BYTES}
@@ -561,9 +556,9 @@ module laoag_dp_tb;
 
   // RECORD COMPARISON
   typedef enum int {RECORDS_NONE, RECORDS_CASE, RECORDS_IDLE} record_mode_t;
-  record_mode_t record_mode;
-  int           record_index;             // next expected record of the case
-  int           record_failures;
+  record_mode_t record_mode = RECORDS_NONE;
+  int           record_index = 0;         // next expected record of the case
+  int           record_failures = 0;
   bit           idle_seen [0:63];         // idle mode: a call has sent its first record
   int           idle_last_call;
   realtime      idle_last_time;
@@ -598,9 +593,6 @@ module laoag_dp_tb;
     logic [47:0] record;
     realtime moment;
     int length;
-    record_mode = RECORDS_NONE;
-    record_index = 0;
-    record_failures = 0;
     forever begin
       @(posedge clk);
       while (u_host.records.size() > 0) begin
@@ -797,7 +789,7 @@ module laoag_dp_tb;
 
   // TEST HOOKS
   typedef enum int {HOOK_NONE, HOOK_SWEEP, HOOK_CUTS} hook_t;
-  hook_t hook;
+  hook_t hook = HOOK_NONE;
 
   task automatic frame_hook(input int frame);
     case (hook)
@@ -1791,9 +1783,6 @@ module laoag_dp_tb;
 
   // MAIN
   initial begin
-    failures = 0;
-    first_failure = "";
-    hook = HOOK_NONE;
     for (int index = 0; index < 128; index++) begin
       host_known[index] = 1'b0;
       host_words[index] = '0;

@@ -11,40 +11,27 @@ module pcm_source (
   localparam int MAX_WORDS = 32768;
 
   // SETTINGS
-  realtime     half_period;               // ns
+  realtime     half_period = 244.140;     // ns
   logic [31:0] slot_words [0:MAX_WORDS-1];  // frame * 32 + slot: rx0, rx1, tx0, tx1 codes
-  int          data_frames;               // frames with slot data, idle codes after them
-  logic [63:0] a_law;                     // law of each call, for the idle codes
-  bit          test_clocked;              // bits step on test_clk rather than pcm_clk
-  realtime     test_sync_delay;           // after a test_clk rise: pcm_fs changes
-  realtime     test_data_delay;           // and then the data
+  int          data_frames = 0;           // frames with slot data, idle codes after them
+  logic [63:0] a_law = '0;                // law of each call, for the idle codes
+  bit          test_clocked = 1'b0;       // bits step on test_clk rather than pcm_clk
+  realtime     test_sync_delay = 0.0;     // after a test_clk rise: pcm_fs changes
+  realtime     test_data_delay = 0.0;     // and then the data
 
   // CONTROL
-  bit framing;                            // frame syncs are being sent
-  bit start_request;
-  int sync_limit;                         // frame syncs to send, 0 for no limit
-  int short_bits;                         // if not 0, the frame being sent ends after this many bits
+  bit framing = 1'b0;                     // frame syncs are being sent
+  bit start_request = 1'b0;
+  int sync_limit = 0;                     // frame syncs to send, 0 for no limit
+  int short_bits = 0;                     // if not 0, the frame being sent ends after this many bits
 
   // PROGRESS
-  int      frames_started;                // frame syncs sampled since the last start
+  int      frames_started = 0;            // frame syncs sampled since the last start
   realtime frame_starts[$];               // rising edge that sampled each frame sync
-  int      bit_index;                     // of the bit presented for the next edge
-  int      frame;
+  int      bit_index = 0;                 // of the bit presented for the next edge
+  int      frame = 0;
 
   initial begin
-    half_period = 244.140;
-    data_frames = 0;
-    a_law = '0;
-    test_clocked = 1'b0;
-    test_sync_delay = 0.0;
-    test_data_delay = 0.0;
-    framing = 1'b0;
-    start_request = 1'b0;
-    sync_limit = 0;
-    short_bits = 0;
-    frames_started = 0;
-    bit_index = 0;
-    frame = 0;
     pcm_clk = 1'b0;
     pcm_fs = 1'b0;
     pcm_rx = 2'b11;

@@ -14,27 +14,21 @@ module spi_master (
   localparam realtime DESELECT_TIME = 200.0;
   localparam realtime MOSI_DELAY = 20.0;    // after the falling edge
 
-  realtime deselect_time;                   // last spi_cs_n rise
-  realtime select_time;                     // last spi_cs_n fall
+  realtime deselect_time = 0.0;             // last spi_cs_n rise
+  realtime select_time = 0.0;               // last spi_cs_n fall
   realtime edge_times [1:64];               // rising edges of the last frame
 
   // Frame hold: the rising edge numbered hold_edge waits for hold_release and
   // for hold_until, so a bench can place one edge on a chosen clk cycle.
-  bit      hold_release;
-  realtime hold_until;
-  bit      abort_frame;                     // raise spi_cs_n while held
-  bit      held;                            // a frame is waiting at its hold edge
+  bit      hold_release = 1'b1;
+  realtime hold_until = 0.0;
+  bit      abort_frame = 1'b0;              // raise spi_cs_n while held
+  bit      held = 1'b0;                     // a frame is waiting at its hold edge
 
   initial begin
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    deselect_time = 0.0;
-    select_time = 0.0;
-    hold_release = 1'b1;
-    hold_until = 0.0;
-    abort_frame = 1'b0;
-    held = 1'b0;
   end
 
   // The earliest time the next frame may select the slave.
