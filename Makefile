@@ -100,6 +100,7 @@ place: $(BUILD)/placed.def
 
 # CLOCK TREE, ROUTING AND FINISH
 include $(PROJECT_DIR)/flow/backend.mk
+include $(PROJECT_DIR)/flow/gds.mk
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
@@ -253,6 +254,35 @@ check-early: $(BUILD)/placed.def
 	  --out $(CI_DIR)/early -j 4 2>&1 | tee $(CI_DIR)/early.log
 	@tail -n 1 $(CI_DIR)/early.log | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' \
 	  || { echo "check-early: the verdict is not SIGNOFF PASS or PARTIAL"; exit 1; }
+
+# SIGN-OFF
+# From a clean checkout the chip is built to its GDS, then the sign-off command and the
+# project's own scripts run. Every step runs even where an earlier one failed, and the target
+# fails unless all of them pass. Misses that stand are listed in signoff/pending.
+SIGNOFF_DIR   = $(PROJECT_DIR)/build/signoff
+SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim xprop-sim check-floorplan
+
+.PHONY: signoff signoff-run
+signoff-run:
+	@mkdir -p $(SIGNOFF_DIR)
+	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --out $(SIGNOFF_DIR)/laoag_dp -j 8 2>&1 \
+	  | tee $(SIGNOFF_DIR)/signoff.log
+	@tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -q '^SIGNOFF PASS ' \
+	  || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@passed=0; failed=0; printf 'step\tresult\tseconds\n' > $(SIGNOFF_DIR)/steps.tsv; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -C $(PROJECT_DIR) $$step; then result=passed; else result=failed; fi; \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  printf '%s\t%s\t%s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_DIR)/steps.tsv; \
+	done; \
+	column -t -s "$$(printf '\t')" $(SIGNOFF_DIR)/steps.tsv; \
+	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF_DIR)/result.txt; \
+	[ $$failed -eq 0 ]
 
 tool-names:
 	@echo $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL)

@@ -5,7 +5,7 @@ patience = 2                   # a 3.84 mm die: the decks and the whole-chip tim
 [files]
 synth = "build/laoag_dp/results/ihp-sg13g2/laoag_dp/base/1_2_yosys.v"
 def = "build/laoag_dp/results/ihp-sg13g2/laoag_dp/base/6_final.def"
-gds = "build/laoag_dp/results/ihp-sg13g2/laoag_dp/base/6_final.gds"
+gds = "build/laoag_dp/results/ihp-sg13g2/laoag_dp/base/6_final_sealed.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,290 @@
+#!/usr/bin/env python3
+"""Merge the seal ring into the chip's GDS and fill Activ, GatPoly and every metal to density."""
+
+import argparse
+import multiprocessing
+import re
+import sys
+import time
+
+import klayout.db as db
+
+# LAYERS
+ACTIV, GATPOLY, CONT, PSD, NSD_BLOCK, SALBLOCK = 1, 5, 6, 14, (7, 21), (28, 0)
+NWELL, NBULAY, PWELL_BLOCK, TRANS, EDGE_SEAL = 31, 32, (46, 21), (26, 0), (39, 0)
+NO_METAL_FILL = (160, 0)
+FILL, NO_FILL = 22, 23
+DIE_AREA = (189, 4)
+
+# CELL GROUPS
+PAD_RING = re.compile(r"sg13g2_(IOPad|Filler\d|Corner)|bondpad_")
+MEMORY = re.compile(r"RM_IHPSG13_")
+
+
+class Pattern:
+    """A fill shape (or a stack of shapes), its pitch, and what keeps it away."""
+
+    def __init__(self, name, shapes, pitch, keep_out, blocked_by, small=None):
+        self.name = name
+        self.shapes = shapes            # [(layer, datatype, box in um)]
+        self.pitch = pitch              # (x, y) in um
+        self.keep_out = keep_out        # [(layer, datatypes or None for all, distance in um, ring)]
+        self.blocked_by = blocked_by    # cells whose outlines take no fill
+        self.small = None
+        if small:
+            # What the pattern leaves is filled again with a smaller shape.
+            name, shapes, pitch = small
+            self.small = Pattern(name, shapes, pitch, keep_out, blocked_by)
+
+
+def metal(number, name, size, blocked_by):
+    keep_out = [(number, None, 0.5, False), (TRANS[0], [TRANS[1]], 1.1, False), (NO_METAL_FILL[0], [NO_METAL_FILL[1]], 0.0, False)]
+    return Pattern(name, [(number, FILL, (0, 0, size, size))], (5.0, 5.0), keep_out, blocked_by,
+                   (f"{name}_small", [(number, FILL, (0, 0, 1.2, 1.2))], (1.9, 1.9)))
+
+
+def top_metal(number, name):
+    keep_out = [(number, None, 3.2, False), (TRANS[0], [TRANS[1]], 5.0, False), (NO_METAL_FILL[0], [NO_METAL_FILL[1]], 0.0, False)]
+    return Pattern(name, [(number, FILL, (0, 0, 8.0, 8.0))], (11.2, 11.2), keep_out, "pads")
+
+
+# PATTERNS
+# Distances are the kit's minimum plus a margin, because fill drawn at exactly the
+# minimum space gave random markers in the kit's own fill scripts.
+# The dummy GatPoly crosses each Activ square with 0.25 um end caps (GFil.j asks for
+# 0.18), so the two layers share their area and GatPoly reaches its global minimum.
+# The GatPoly runs to the unit's side, so the unit keeps GFil.d's 1.1 um from Activ too.
+FRONT_END = Pattern(
+    "activ_gatpoly",
+    [(ACTIV, FILL, (0.25, 0.0, 4.05, 3.8)), (GATPOLY, FILL, (0.0, 1.2, 4.3, 2.6))],
+    (5.2, 5.2),
+    [(ACTIV, None, 1.2, False), (GATPOLY, None, 1.2, False), (CONT, [0], 1.2, False), (PSD, [0], 1.2, False),
+     (NSD_BLOCK[0], [NSD_BLOCK[1]], 1.2, False), (SALBLOCK[0], [SALBLOCK[1]], 1.2, False),
+     (NWELL, [0], 1.2, True), (NBULAY, [0], 1.2, True), (PWELL_BLOCK[0], [PWELL_BLOCK[1]], 1.6, False),
+     (TRANS[0], [TRANS[1]], 1.2, False)],
+    "all",
+    ("activ_small", [(ACTIV, FILL, (0, 0, 1.6, 1.6))], (2.2, 2.2)))
+
+# The memories' own Metal1 to Metal4 already lie between 38% and 49%, and the kit's
+# memories are black boxes at sign-off, so they take fill from Metal5 up only.
+# Metal1 and Metal2 get larger squares, since the pad cells hold little of them.
+PATTERNS = [
+    FRONT_END,
+    metal(8, "metal1", 3.6, "pads memories"),
+    metal(10, "metal2", 3.6, "pads memories"),
+    metal(30, "metal3", 3.2, "pads memories"),
+    metal(50, "metal4", 3.2, "pads memories"),
+    metal(67, "metal5", 3.2, "pads"),
+    top_metal(126, "topmetal1"),
+    top_metal(134, "topmetal2"),
+]
+
+SEAL_CLEARANCE = 5.0  # Seal.b keeps Activ 4.9 um off the ring
+
+# SHARED WITH THE WORKERS
+LAYOUT, TOP, INSIDE, CELLS, SEAL = None, None, None, None, None
+# The workers fill into a small layout of their own, because each edit of the chip's
+# layout makes the next query rebuild its whole hierarchy.
+FILL_LAYOUT, SCRATCH, FILL_CELLS = None, None, None
+
+
+def um(value):
+    return round(value / LAYOUT.dbu)
+
+
+def keep_out(pattern, search):
+    """The shapes that this pattern must stay off, within the search box."""
+    region = db.Region()
+    for number, datatypes, distance, ring in pattern.keep_out:
+        shapes = db.Region()
+        for index, info in zip(LAYOUT.layer_indexes(), LAYOUT.layer_infos()):
+            if info.layer != number or info.datatype == FILL or (datatypes is not None and info.datatype not in datatypes):
+                continue
+            shapes.insert(TOP.begin_shapes_rec_touching(index, search))
+        if shapes.is_empty():
+            continue
+        shapes.merge()
+        if ring:
+            region += shapes.sized(um(distance)) - shapes.sized(-um(distance))
+        else:
+            region += shapes.sized(um(distance)) if distance else shapes
+    for number, datatype in {(n, NO_FILL) for n, _, _ in pattern.shapes}:
+        index = LAYOUT.find_layer(number, datatype)
+        if index is not None:
+            region.insert(TOP.begin_shapes_rec_touching(index, search))
+    return region
+
+
+def outlines(box):
+    """The outlines of the cells that touch the box, by group."""
+    groups = {"all": db.Region(), "pads": db.Region(), "pads memories": db.Region()}
+    for instance in TOP.each_touching_inst(box):
+        if instance.cell_index == SEAL:
+            continue
+        name, outline = instance.cell.name, instance.bbox()
+        groups["all"].insert(outline)
+        if PAD_RING.match(name):
+            groups["pads"].insert(outline)
+            groups["pads memories"].insert(outline)
+        elif MEMORY.match(name):
+            groups["pads memories"].insert(outline)
+    return groups
+
+
+def fill_tile(tile):
+    """The fill arrays of one tile: {pattern name: [(x, y, ax, ay, bx, by, na, nb)]}."""
+    box = db.Box(*tile)
+    cells = outlines(box)
+    found = {}
+    for pattern in PATTERNS:
+        for stage in (pattern, pattern.small):
+            if stage is None:
+                continue
+            outline = db.Box()
+            for _, _, shape in stage.shapes:
+                outline += db.Box(*(um(value) for value in shape))
+            space = db.Vector(um(stage.pitch[0]) - outline.width(), um(stage.pitch[1]) - outline.height())
+            # Fill stops half a space short of the tile's edge, so that tiles filled apart
+            # keep their distance where they meet.
+            inner = db.Region(box.enlarged(-(space.x // 2 + 1), -(space.y // 2 + 1)))
+            if stage is pattern:
+                allowed = (inner & INSIDE) - cells[pattern.blocked_by]
+                if not allowed.is_empty():
+                    reach = um(max(distance for _, _, distance, _ in pattern.keep_out)) + 1
+                    allowed -= keep_out(pattern, allowed.bbox().enlarged(reach, reach))
+            else:
+                allowed = remaining & inner
+            margin = space
+            if stage.small is not None:
+                small = db.Box()
+                for _, _, shape in stage.small.shapes:
+                    small += db.Box(*(um(value) for value in shape))
+                margin = db.Vector(max(um(stage.small.pitch[0]) - small.width(), um(stage.small.pitch[1]) - small.height()),
+                                   max(um(stage.small.pitch[0]) - small.width(), um(stage.small.pitch[1]) - small.height()))
+            SCRATCH.clear()
+            remaining, unfilled = db.Region(), db.Region()
+            if not allowed.is_empty():
+                SCRATCH.fill_region(allowed, FILL_CELLS[stage.name], outline, db.Vector(um(stage.pitch[0]), 0),
+                                    db.Vector(0, um(stage.pitch[1])), None, remaining, margin, unfilled)
+            remaining += unfilled
+            arrays = []
+            for instance in SCRATCH.each_inst():
+                array = instance.cell_inst
+                disp = array.trans.disp
+                arrays.append((disp.x, disp.y, array.a.x, array.a.y, array.b.x, array.b.y, max(array.na, 1), max(array.nb, 1)))
+            found[stage.name] = arrays
+    return found
+
+
+def make_fill_cells(layout):
+    cells = {}
+    for pattern in PATTERNS:
+        for stage in (pattern, pattern.small):
+            if stage is None:
+                continue
+            name = f"laoag_dp_fill_{stage.name}"
+            if layout.has_cell(name):
+                sys.exit(f"metal_fill: the input already holds {name}; it must be the flow's GDS without fill")
+            cell = layout.create_cell(name)
+            for number, datatype, shape in stage.shapes:
+                cell.shapes(layout.layer(number, datatype)).insert(db.DBox(*shape))
+            cells[stage.name] = name
+    return cells
+
+
+def merge_seal_ring(layout, top, path, die):
+    """Copy the kit's seal ring under the top cell; its outer boundary must be the die."""
+    seal = db.Layout()
+    seal.read(path)
+    source = seal.top_cell()
+    ring = layout.create_cell(f"{top.name}_seal_ring")
+    ring.copy_tree(source)
+    top.insert(db.CellInstArray(ring.cell_index(), db.Trans()))
+    global SEAL
+    SEAL = ring.cell_index()
+    outline = db.Region(ring.begin_shapes_rec(layout.layer(39, 4)))
+    if outline.bbox() != die:
+        sys.exit(f"metal_fill: the seal ring's boundary {outline.bbox()} is not the die {die}")
+    edge = db.Region(ring.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
+    inside = edge.holes()
+    if inside.is_empty():
+        sys.exit("metal_fill: the seal ring has no inner edge")
+    return inside.sized(-round(SEAL_CLEARANCE / layout.dbu))
+
+
+def prepare(path, seal_ring, top):
+    """Read the chip, merge the seal ring and set up what the workers share. Returns the die."""
+    global LAYOUT, TOP, INSIDE, CELLS, FILL_LAYOUT, SCRATCH, FILL_CELLS
+    LAYOUT = db.Layout()
+    LAYOUT.read(path)
+    tops = [cell.name for cell in LAYOUT.top_cells()]
+    if tops != [top]:
+        sys.exit(f"metal_fill: the input's top cells are {tops}, not {top} alone")
+    TOP = LAYOUT.cell(top)
+    seal_index = LAYOUT.find_layer(*EDGE_SEAL)
+    if seal_index is not None and not TOP.bbox(seal_index).empty():
+        sys.exit("metal_fill: the input already has a seal ring")
+    die_index = LAYOUT.find_layer(*DIE_AREA)
+    if die_index is None or TOP.shapes(die_index).is_empty():
+        sys.exit("metal_fill: the top cell has no die area on 189/4")
+    die = next(TOP.shapes(die_index).each()).bbox()
+    if not die.contains(TOP.bbox().p1) or not die.contains(TOP.bbox().p2):
+        sys.exit(f"metal_fill: shapes reach beyond the die {die}")
+
+    INSIDE = merge_seal_ring(LAYOUT, TOP, seal_ring, die)
+    CELLS = make_fill_cells(LAYOUT)
+    FILL_LAYOUT = db.Layout()
+    FILL_LAYOUT.dbu = LAYOUT.dbu
+    FILL_CELLS = {name: FILL_LAYOUT.create_cell(name).cell_index() for name in CELLS}
+    SCRATCH = FILL_LAYOUT.create_cell("scratch")
+    return die
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--seal-ring", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--tile", type=float, default=200.0)
+    args = parser.parse_args()
+    start = time.time()
+
+    # READ
+    die = prepare(args.input, args.seal_ring, args.top)
+    print(f"metal_fill: read {args.input} in {time.time() - start:.0f} s, die {die.to_dtype(LAYOUT.dbu)}", flush=True)
+
+    # FILL
+    step = round(args.tile / LAYOUT.dbu)
+    tiles = [(x, y, min(x + step, die.right), min(y + step, die.top))
+             for x in range(die.left, die.right, step) for y in range(die.bottom, die.top, step)]
+    with multiprocessing.get_context("fork").Pool(args.threads) as pool:
+        results = pool.map(fill_tile, tiles, chunksize=1)
+    print(f"metal_fill: filled {len(tiles)} tiles in {time.time() - start:.0f} s", flush=True)
+
+    # INSERT
+    counts = {}
+    for found in results:
+        for name, arrays in found.items():
+            cell = LAYOUT.cell(CELLS[name]).cell_index()
+            for x, y, ax, ay, bx, by, na, nb in arrays:
+                if na * nb == 1:
+                    TOP.insert(db.CellInstArray(cell, db.Trans(x, y)))
+                else:
+                    TOP.insert(db.CellInstArray(cell, db.Trans(x, y), db.Vector(ax, ay), db.Vector(bx, by), na, nb))
+                counts[name] = counts.get(name, 0) + na * nb
+    for name in CELLS:
+        print(f"metal_fill: {name:16s} {counts.get(name, 0):9d} shapes", flush=True)
+
+    # WRITE
+    if TOP.bbox() != die:
+        sys.exit(f"metal_fill: the filled chip {TOP.bbox()} is not the die {die}")
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    LAYOUT.write(args.output, options)
+    print(f"metal_fill: wrote {args.output} in {time.time() - start:.0f} s", flush=True)
+
+
+if __name__ == "__main__":
+    main()
