@@ -26,8 +26,10 @@ later stage of the flow say so.
      - Every core register is on the rising edge. SRAM input hold (up to
        1.11 ns slow) is met by delay cells at the pins; the write-data
        register is at R+4.
-     - clock report after CTS at both corners, with the hold-buffer share
-       (open: comes with clock tree synthesis)
+     - clock report after the tree and after routing at both corners, with
+       the hold-buffer share (``runs/clock_report_cts.rst``,
+       ``runs/clock_report_route.rst``); SRAM input hold in the sign-off
+       run's ``hold`` items
    * - R2
      - Host outputs changing on ``host_clk``'s falling edge are valid 22.9 ns
        after its rising edge, against 20 ns.
@@ -35,15 +37,15 @@ later stage of the flow say so.
      - Outputs change one ``clk`` cycle after ``host_clk`` rises, with setup
        and hold multicycle paths from ``clk`` to ``host_clk``. Output delay
        25.712 ns max, -2 ns min.
-     - ``func`` timing on the host ports at both corners (placed timing now;
-       routed sign-off open); the testbench's host checker in every run
+     - ``func`` timing on the host ports at every corner in the sign-off run
+       (``runs/signoff_full.rst``); the testbench's host checker in every run
    * - R3
      - No kit output pad drives 10 pF within its Liberty limits, so every
        output fails the capacitance check.
      - high
      - ``sg13g2_IOPadOut30mA`` on every output; each output pad's outside pin
        is a listed macro pin held to its tables' range.
-     - electrical check of the sign-off run (open: needs the routed chip)
+     - electrical check of the sign-off run (``runs/signoff_full.rst``)
    * - R4
      - A 3.6 mm die leaves at most a 2,925 um core, too small for the strips,
        at 61% utilization.
@@ -93,7 +95,7 @@ later stage of the flow say so.
      - The only falling-edge register, the SPI output register, heads its
        chain.
      - scan shift simulation through every chain, chain length against
-       register count (open: comes with scan stitching)
+       register count (``make scan-sim``, *Laoag-DP scan*)
    * - R10
      - A 32-sample delay line cannot serve a symbol split over two frames with
        a delayed update, which needs the two samples before the window.
@@ -157,5 +159,5 @@ later stage of the flow say so.
      - The shift mode's constraints hold ``test_mode`` at 1 and leave
        ``scan_en`` free, so shift and capture paths are both timed on ``clk``
        and repaired for hold.
-     - ``shift`` timing at both corners (early check now; routed sign-off
-       open)
+     - ``shift`` timing at every corner in the sign-off run
+       (``runs/signoff_full.rst``)

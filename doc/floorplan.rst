@@ -182,6 +182,20 @@ stripes. A first grid with Metal5 straps across the south macros lost every
 Metal4 to Metal5 via in the grid generator and left both macros unconnected
 (run ``pdn_south_macros``).
 
+Seal ring and fill
+------------------
+
+``make gds`` draws the kit's seal ring to the die of the final DEF and merges
+it, with fill, into a copy of the flow's GDS (``6_final_sealed.gds``), which
+sign-off reads. The fill is our own (``scripts/metal_fill.py``): square tiles
+in a grid on Metal1 to Metal5 (3.2 to 3.6 um on a 5 um pitch) and on
+TopMetal1 and TopMetal2 (8 um on 11.2 um), kept clear of every shape of the
+same layer, of the pads and, below Metal5, of the SRAMs, and a stacked Activ
+and GatPoly pattern clear of the cells. It took 2.4 minutes on 8 threads in
+run ``signoff_full``. The density rules are judged by the sign-off's DRC,
+which that run did not reach (``runs/signoff_full.rst``), so the fill's
+density is not yet shown.
+
 Stages
 ------
 
@@ -192,9 +206,9 @@ Stages
      - Setting
    * - Floorplan
      - routing layers Metal1 to Metal5, tracks at 0.48 um across and 0.42 um
-       up, global routing adjustment 0.3
+       up, global routing adjustment 0.3 (0.5 on Metal1 at global route)
    * - Placement
-     - target density 0.6, timing-driven and routability-driven global
+     - target density 0.45, timing-driven and routability-driven global
        placement, no port buffers (the pads drive the ports)
 
 Limits

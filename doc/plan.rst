@@ -507,6 +507,14 @@ Echo finishing
   term of 0.
 - ``e_prev = e``.
 
+This loop does not start. A call begins with ``phi``, ``freq`` and every
+``w_im`` at 0, so ``s``, ``far_err_im``, ``y_far_im``, ``z_im`` and ``pe`` stay
+at 0 whatever the line signal, and the far canceller works with real taps
+alone. The mutant run found it (survivors in the loop, *Top-level testbench*,
+Mutants) and the reference model agrees on every case. The loop needs a
+quadrature reference for the far echo. This is an open defect of the
+specification, and the RTL, model and cases follow it as written.
+
 Equalizer front end (frame tail)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

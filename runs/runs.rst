@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is a run that decided something. Setup figures are at the slow corner
-and hold figures are the worst of the slow and fast corners, all with ideal
-clocks and wires estimated from the placement. Overflow is the global
-placement's final density overflow. No run has reached routing, so no DRC count
-exists yet. Area is the design area of cells and macros as the layout reports
+and hold figures are the worst of the slow and fast corners. Up to the clock
+tree they are read with ideal clocks and wires estimated from the placement,
+at global route from the global routes, and in the sign-off rows from the
+sign-off's extracted timing. Overflow is the global placement's final density
+overflow, or the global route's where it says tracks. DRC counts the router's
+own violations; the deck's count is in the run's record. Area is the design area of cells and macros as the layout reports
 it. Runs marked aim time as sign-off will (``set_signoff_aim``, see the tools
 notes), the others with the SDC's 5% derates alone.
 
@@ -164,3 +166,19 @@ notes), the others with the SDC's 5% derates alone.
      - 6 tracks
      - not routed
      - 5,341,164 (placement)
+   * - ``signoff_first``, layout of ``3dc5909``
+     - GDS without seal ring and fill, sign-off stopped in DRC
+     - -4.753 (sign-off, one scan hop)
+     - -6.865
+     - met
+     - 6 tracks
+     - 0 router violations
+     - 5,332,456
+   * - ``signoff_full``, layout of ``b3855a1``
+     - sealed and filled GDS, sign-off stopped for memory after ir
+     - +1.219 (sign-off, func slow)
+     - 0.0
+     - +0.058 (fast)
+     - 26 tracks
+     - 0 router violations
+     - 5,332,077

@@ -176,7 +176,7 @@ puts $channel "The figures below were read from the layout after the stage\
   earliest late arrival at those pins, so the 5% derates do not enter it. The insertion delay\
   counts from the ``clk`` port, through its pad. Hold cells are those that hold repair and the\
   SRAM input step inserted."
-if {[info exists ::env(CLOCK_REPORT_RUN)]} {
+if {[info exists ::env(CLOCK_REPORT_RUN)] && $::env(CLOCK_REPORT_RUN) ne ""} {
   puts $channel ""
   puts $channel "The layout is that of the run ``$::env(CLOCK_REPORT_RUN)``."
 }
