@@ -35,8 +35,8 @@ nearest 30.24 um. That step holds a whole number of rows (3.78 um) and of
 sites (0.48 um), so the core stays square and loses nothing to snapping, and
 the utilization stays within 1% of the target.
 
-Each side of the die needs 337.5 um outside the core: 70 um from the die edge
-to the seal ring, 70 um of bond pads, 180 um of pad cells and 17.5 um for the
+Each side of the die needs 337.5 um outside the core: 70 um for the seal ring
+and its gap to the bond pads, 70 um of bond pads, 180 um of pad cells and 17.5 um for the
 core ring. The core's lower left corner is rounded up onto the site and row
 grid (337.92 um and 340.2 um), so the Metal1 to Metal5 tracks, which start at
 the die origin with pitches of 0.48 um and 0.42 um, line up with the rows. The
@@ -185,16 +185,152 @@ Metal4 to Metal5 via in the grid generator and left both macros unconnected
 Seal ring and fill
 ------------------
 
-``make gds`` draws the kit's seal ring to the die of the final DEF and merges
-it, with fill, into a copy of the flow's GDS (``6_final_sealed.gds``), which
-sign-off reads. The fill is our own (``scripts/metal_fill.py``): square tiles
-in a grid on Metal1 to Metal5 (3.2 to 3.6 um on a 5 um pitch) and on
-TopMetal1 and TopMetal2 (8 um on 11.2 um), kept clear of every shape of the
-same layer, of the pads and, below Metal5, of the SRAMs, and a stacked Activ
-and GatPoly pattern clear of the cells. It took 2.4 minutes on 8 threads in
-run ``signoff_full``. The density rules are judged by the sign-off's DRC,
-which that run did not reach (``runs/signoff_full.rst``), so the fill's
-density is not yet shown.
+The sign-off GDS is the flow's merged GDS with the kit's seal ring and our fill
+added under the top cell ``laoag_dp``. ``make gds`` writes it as
+``6_final_sealed.gds`` beside the flow's ``6_final.gds``, which stays as the
+flow wrote it. Sign-off reads the sealed file together with ``6_final.def``.
+The stage adds shapes only, so every cell, wire and via of the GDS still
+matches the DEF, and make runs it again after each new finish.
+
+- The kit's ``sealring.py`` draws the ring to the ``DIEAREA`` of
+  ``6_final.def``, so its outer boundary (EdgeSeal 39/4) is the die.
+- ``scripts/metal_fill.py`` copies the ring under the top cell and fills the
+  inside of the ring in 200 um tiles on four processes. Each row of fill shapes
+  goes in as one array of a small fill cell.
+- The script stops on a GDS that already holds a seal ring or fill, that has
+  other top cells or shapes outside the die, or whose ring is not the die.
+
+The ring lies between 25 um and 36.4 um inside the die edge (53.2 um at its
+45 degree corners). The bond pads start 70 um inside the edge, 33.6 um from
+the ring, which is more than the kit's 7.5 um (Pad.d) and the 25 um it
+recommends for wire bonding (Pad.dR). The 70 um margin of "Die and core" holds
+the ring, and the pad ring needs no change for it. The kit's DRC deck found no
+marker on the ring alone at this die size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Fill shape and pitch
+     - Kept from
+   * - Activ with GatPoly
+     - 3.9 x 4.7 um Activ crossed by a 4.3 x 1.4 um GatPoly bar, 5.2 um
+       pitch, then 1.6 um Activ squares at 2.2 um in what is left
+     - every cell outline, 1.2 um from Activ, GatPoly, Cont, pSD, nSD:block,
+       SalBlock, TRANS and NWell edges, 1.6 um from PWell:block, 11.5 um from
+       bond pads, 5 um from the ring
+   * - Metal1
+     - 3.6 um squares at 5 um, then 1.2 um squares at 1.89 um
+     - 0.43 um from Metal1, 1.1 um from TRANS, the SRAMs and the pad ring
+   * - Metal2, Metal3
+     - 4.0 um squares at 5 um, then 1.0 um squares at 1.43 um
+     - as Metal1
+   * - Metal4
+     - 3.2 um squares at 5 um, then 1.0 um squares at 1.43 um
+     - as Metal1
+   * - Metal5
+     - 3.2 um squares at 5 um, then 1.0 um squares at 1.43 um
+     - as Metal1, but the SRAMs (which have no Metal5) take fill
+   * - TopMetal1, TopMetal2
+     - 8 um squares at 11.2 um
+     - 3.2 um from the same layer, 5 um from TRANS, the pad ring
+
+The pad ring's cells and bond pads are kept 3.5 um clear of all fill, because
+sign-off counts a marker of a kit's cell against any shape of ours within 3 um.
+The SRAMs take no fill below Metal5, since their own Metal1 to Metal4 lie
+between 38% and 49%.
+
+The kit's DRC deck, main and extra rules without density, found no marker on
+the fill in clips of 300 to 700 um of the placed and the routed layouts (a
+chip corner with ring and pads, the east pad ring, the south logic band, an
+SRAM corner and a channel). Markers at a clip's cut edges were set aside. The
+whole filled chip has not been through the deck.
+
+Run ``gds_fill`` took the present tree to ``6_final.gds`` in a build folder
+of its own (die 3,853 um, 4.5 minutes for the whole flow on four threads) and
+filled it. The fill took 4.6 minutes on six processes (5.6 minutes through
+``make gds`` on four, with the machine loaded) and added 3.95 million fill
+shapes. The densities below were summed over 400 um tiles, with windows of
+2 x 2 tiles. On the placed layout the same sums gave exactly the kit's global
+figures and its lowest Activ window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global limit
+     - 800 um window limit
+     - Routed, without fill
+     - Routed, filled
+     - Filled, windows
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - 29.39%
+     - 35.82%
+     - 23.16 to 44.92%
+   * - GatPoly
+     - 15% or more
+     - none
+     - 14.15%
+     - 15.97%
+     - 8.95 to 22.80%
+   * - Metal1
+     - 35 to 60%
+     - 25 to 75%
+     - 28.20%
+     - 38.17%
+     - 31.74 to 44.10%
+   * - Metal2
+     - 35 to 60%
+     - 25 to 75%
+     - 16.97%
+     - 36.40%
+     - 27.22 to 55.09%
+   * - Metal3
+     - 35 to 60%
+     - 25 to 75%
+     - 30.12%
+     - 49.65%
+     - 25.38 to 62.59%
+   * - Metal4
+     - 35 to 60%
+     - 25 to 75%
+     - 31.53%
+     - 46.78%
+     - 29.41 to 55.00%
+   * - Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - 17.67%
+     - 45.80%
+     - 30.93 to 52.96%
+   * - TopMetal1
+     - 25 to 70%
+     - none
+     - 23.61%
+     - 46.73%
+     - 36.31 to 54.22%
+   * - TopMetal2
+     - 25 to 70%
+     - none
+     - 19.60%
+     - 42.92%
+     - 34.81 to 48.96%
+
+Every rule but one is met. The Activ windows over the logic band along the
+south edge stay under 25% (AFil.g2), because the rows there hold mostly fill
+cells, whose own Activ is 10% to 17% of their area, and fill may not lie over
+a cell. With the rows closed by ``sg13g2_decap_8`` and ``sg13g2_decap_4``
+(38% and 34% Activ) instead, a trial on the placed layout, with the smaller
+Activ blocks of an earlier fill, gave 40.7% Activ over the chip and no window
+under 33.4%. Decap cells must go in before detailed routing, where they stay
+clear of rule M1.b (the sign-off command's notes on closing, ihp-sg13g2).
+
+The kit's density deck is slow on this die. On the placed layout without fill
+it took 161 minutes on four threads, and 96 minutes on two with fill, most of
+it in the Metal1 windows. Sign-off allows it 180 minutes, twice that with
+``patience = 2``.
 
 Stages
 ------
