@@ -39,9 +39,9 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 grt: $(RESULTS)/5_1_grt.odb
 
 # DETAILED ROUTE
-# Detailed routing with its antenna repair, then the fill cells.
+# Decap cells in the row gaps, detailed routing with its antenna repair, then the fill cells.
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$(STAMPS)/grt.sum,$(shell $(LAYOUT_TOOL) --version))
+	$(call stamp,$@,$(STAMPS)/grt.sum $(PROJECT_DIR)/flow/decap.tcl,$(shell $(LAYOUT_TOOL) --version))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \

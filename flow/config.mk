@@ -118,6 +118,10 @@ export SRAM_HOLD_CELL    = sg13g2_dlygate4sd3_1
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# DETAILED ROUTE
+# Decap cells close the row gaps ahead of the router; FILL_CELLS, placed after it, hold none.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+
 # REPORTS
 # report_checks -from does not end where test_mode selects a clock ahead of its reference pin.
 export SKIP_REPORT_METRICS = 1

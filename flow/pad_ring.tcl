@@ -72,10 +72,13 @@ set pads [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} $pads
 
 # PORTS
-# Each port is one pin on its bond pad's Metal5, so no signal pin stands above the routing
-# layers and the router's checker finds one pin a port.
+# Each signal port is one pin on its bond pad's Metal5, so no signal pin stands above the
+# routing layers and the router's checker finds one pin a port. A supply port gets one pin on
+# each of its bond pads, so that every supply pad feeds its rail: the pins that the flow made
+# are cleared the first time a port is met, and the pins of its later pads are kept.
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
+set cleared {}
 foreach pad [$block getInsts] {
   if {![string match IO_BOND_* [$pad getName]]} {
     continue
@@ -85,8 +88,12 @@ foreach pad [$block getInsts] {
     continue
   }
   foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    if {!$supply || ![dict exists $cleared [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      dict set cleared [$bterm getName] 1
     }
     set bpin [odb::dbBPin_create $bterm]
     set box [$pad getBBox]
