@@ -262,10 +262,14 @@ check-early: $(BUILD)/placed.def
 SIGNOFF_DIR   = $(PROJECT_DIR)/build/signoff
 SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim xprop-sim check-floorplan
 
+# The decks read the whole chip flat, one process each. A run at eight jobs, beside other
+# jobs, was stopped for want of memory (47 GB) in the decks, so four run at a time.
+SIGNOFF_JOBS ?= 4
+
 .PHONY: signoff signoff-run
 signoff-run:
 	@mkdir -p $(SIGNOFF_DIR)
-	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --out $(SIGNOFF_DIR)/laoag_dp -j 8 2>&1 \
+	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --out $(SIGNOFF_DIR)/laoag_dp -j $(SIGNOFF_JOBS) 2>&1 \
 	  | tee $(SIGNOFF_DIR)/signoff.log
 	@tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -q '^SIGNOFF PASS ' \
 	  || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }
