@@ -101,6 +101,8 @@ Reset and start-up
 ``spi_cs_n`` high. The first ``spi_cs_n`` fall may come 1 us after the release
 of ``rst_n``, with ``spi_sck`` low from before the release. After a reset no call
 is enabled, every law bit selects mu-law and the core waits for a frame sync.
+The PCM port leaves reset at the second rising edge of ``pcm_clk`` after
+``rst_n`` rises, so a frame sync sampled at that edge or earlier is not seen.
 
 PCM highways
 ------------

@@ -1104,7 +1104,7 @@ module laoag_dp_tb;
     if (!load_case(TRAFFIC_CASE)) begin
       return;
     end
-    watchdog_ns = 3.0 * (case_frames + 8) * 512.0 * case_half_period + 4.0e6;
+    watchdog_ns = 3.0 * (case_frames + 8) * 512.0 * case_half_period + 5.0e6;
     hook = HOOK_NONE;
     chip_reset(case_half_period);
     check_id();
@@ -1150,6 +1150,46 @@ module laoag_dp_tb;
     // Replay from frame 0
     run_case(TRAFFIC_CASE, 1'b0);
     test_mode_capture();
+    pcm_release(2);
+    pcm_release(3);
+  endtask
+
+  // PCM PORT RELEASE
+  // Two frame syncs are sent from a chosen pcm_clk edge after the release of rst_n. The
+  // first frame sync that the port sees starts no core frame, so the frame count in STATUS
+  // tells whether the earlier of the two was seen.
+  localparam int PCM_RELEASE_EDGES = 2;   // the port is still in reset at this edge
+
+  task automatic pcm_release(input int sync_edge);
+    realtime edge_time;
+    int expected;
+    u_pcm.stop();
+    u_pcm.data_frames = 0;
+    u_pcm.half_period = 244.140;
+    repeat (2) @(posedge pcm_clk);
+    wait_until(u_spi.deselect_time + 10.0);
+    @(posedge pcm_clk);
+    #150.0;
+    assert_reset();
+    release_reset();
+
+    @(posedge pcm_clk);
+    if ($realtime - release_time < 100.0 || $realtime - release_time > 2.0 * u_pcm.half_period - 100.0) begin
+      fail("PCM release: rst_n rose within 100 ns of a pcm_clk edge");
+    end
+    repeat (sync_edge - 2) @(posedge pcm_clk);
+    edge_time = $realtime;
+    u_pcm.start(2);
+    if ($realtime - edge_time - 2.0 * u_pcm.half_period > 1.0 || $realtime - edge_time - 2.0 * u_pcm.half_period < -1.0) begin
+      fail($sformatf("PCM release: frame sync sampled at %t, not at edge %0d after rst_n rose",
+                     $realtime, sync_edge));
+    end
+    wait (!u_pcm.framing);
+    #2000.0;
+
+    expected = (sync_edge > PCM_RELEASE_EDGES) ? 1 : 0;
+    check_register(ADDR_STATUS, {16'(expected), 16'h0000}, '1,
+                   $sformatf("STATUS after frame syncs from pcm_clk edge %0d after rst_n rose", sync_edge));
   endtask
 
   // TEST MODE CAPTURE
