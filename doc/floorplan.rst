@@ -56,6 +56,11 @@ of the south side. Every pad gets a 70 um bond pad on its outer edge, since the
 kit's pad cells have no bond opening. The four corner cells are instances of
 the netlist and are placed by the script rather than made anew.
 
+A signal port is one Metal5 pin over its bond pad. A supply port has such a pin
+on every one of its bond pads (8 for ``VDD``, 8 for ``VSS``, 6 each for
+``IOVDD`` and ``IOVSS``), so the IR analysis feeds each rail from all of its
+supply pads, as the package does.
+
 Macros
 ------
 
@@ -318,14 +323,84 @@ figures and its lowest Activ window.
      - 42.92%
      - 34.81 to 48.96%
 
-Every rule but one is met. The Activ windows over the logic band along the
-south edge stay under 25% (AFil.g2), because the rows there hold mostly fill
-cells, whose own Activ is 10% to 17% of their area, and fill may not lie over
-a cell. With the rows closed by ``sg13g2_decap_8`` and ``sg13g2_decap_4``
-(38% and 34% Activ) instead, a trial on the placed layout, with the smaller
-Activ blocks of an earlier fill, gave 40.7% Activ over the chip and no window
-under 33.4%. Decap cells must go in before detailed routing, where they stay
-clear of rule M1.b (the sign-off command's notes on closing, ihp-sg13g2).
+With fill alone the Activ windows over the logic band along the south edge
+stayed under 25% (AFil.g2), because the rows there held mostly fill cells,
+whose own Activ is 10% to 17% of their area, and fill may not lie over a cell.
+The flow therefore closes the row gaps with ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` (38% and 34% Activ) after global routing and before
+detailed routing, where they stay clear of rule M1.b. Every row gap closed
+with decap took the lowest window to 34.93% but doubled the shapes that the
+decks read flat, so every second decap cell along a row is taken out again
+and its gap is closed by fill cells after routing. The chip then holds
+168,629 decap cells (2.10 mm2). The sums for the sealed GDS of run
+``signoff_decap`` are below, next to those of ``gds_fill``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global limit
+     - 800 um window limit
+     - Without decap, filled
+     - With decap, filled
+     - With decap, windows
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - 35.82%
+     - 38.62%
+     - 31.99 to 45.38%
+   * - GatPoly
+     - 15% or more
+     - none
+     - 15.97%
+     - 18.11%
+     - 9.36 to 29.53%
+   * - Metal1
+     - 35 to 60%
+     - 25 to 75%
+     - 38.17%
+     - 39.21%
+     - 34.05 to 44.27%
+   * - Metal2
+     - 35 to 60%
+     - 25 to 75%
+     - 36.40%
+     - 36.43%
+     - 27.33 to 55.08%
+   * - Metal3
+     - 35 to 60%
+     - 25 to 75%
+     - 49.65%
+     - 49.42%
+     - 25.11 to 62.59%
+   * - Metal4
+     - 35 to 60%
+     - 25 to 75%
+     - 46.78%
+     - 46.74%
+     - 29.28 to 54.98%
+   * - Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - 45.80%
+     - 45.78%
+     - 30.28 to 52.96%
+   * - TopMetal1
+     - 25 to 70%
+     - none
+     - 46.73%
+     - 46.73%
+     - 36.31 to 54.22%
+   * - TopMetal2
+     - 25 to 70%
+     - none
+     - 42.92%
+     - 42.92%
+     - 34.81 to 48.96%
+
+Every sum is within its limits. The lowest Metal3 window, 25.11%, has the
+least margin.
 
 The kit's density deck is slow on this die. On the placed layout without fill
 it took 161 minutes on four threads, and 96 minutes on two with fill, most of
@@ -346,13 +421,16 @@ Stages
    * - Placement
      - target density 0.45, timing-driven and routability-driven global
        placement, no port buffers (the pads drive the ports)
+   * - Detailed route
+     - decap cells in every second row gap beforehand (``flow/decap.tcl``),
+       fill cells without decap after it
 
 Limits
 ------
 
-- The drop figures are estimates from the model above. The grid has not yet
-  been analysed with the workload's power, and the sign-off drop check has not
-  been run.
+- The drop figures above are estimates from the model. The sign-off drop
+  check, with the workload's power and every supply pad as a feed, is in the
+  run records.
 - The channel count holds for the present bank interfaces. A change of the
   lane count or of the bank interface's buses changes it.
 - Metal5 over the south macros is taken by the long via landings under the

@@ -182,3 +182,19 @@ notes), the others with the SDC's 5% derates alone.
      - 26 tracks
      - 0 router violations
      - 5,332,077
+   * - ``signoff_decap``, layout of ``48f882a``, decap cells and supply pins on every pad
+     - sealed and filled GDS with decap, whole sign-off with the decks
+     - +1.232 (sign-off, func slow)
+     - 0.0
+     - +0.065 (fast)
+     - 26 tracks
+     - 0 router violations
+     - 5,332,083
+   * - ``mutants_pcm_release``, bench of ``22ffe95``
+     - sign-off function checks alone
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
