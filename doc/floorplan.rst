@@ -61,6 +61,11 @@ on every one of its bond pads (8 for ``VDD``, 8 for ``VSS``, 6 each for
 ``IOVDD`` and ``IOVSS``), so the IR analysis feeds each rail from all of its
 supply pads, as the package does.
 
+The bond pads abut their pad cells, and that breaks the kit's recommended
+rule Pad.fR at every pad: the bond pad's metal leaves its opening for 3 um,
+and the pad cell's plates start 4 to 5.5 um further in (run
+``signoff_decap``). The bond pads have to overlap the pad cells instead.
+
 Macros
 ------
 

@@ -73,6 +73,12 @@ Sign-off
        ``laoag_dp:lvs``
    * - drc, density deck
      - no marker (7,296 s); AFil.g2 is met
+   * - drc, front-end, wells and three of the five extra rule sets
+     - no marker
+   * - drc, back-end rules
+     - 970 markers, every one of the recommended rule Pad.fR (below)
+   * - routing (router's checker clean, no net above Metal5), macros
+     - passed
    * - ir
      - VDD 0.18% (2.11 mV worst, 1.34 mV average), VSS 0.15% (1.84 mV), each
        fed at its 8 pads (0.57% and 0.53% from one pad each in
@@ -112,13 +118,46 @@ Worst slacks read from the sign-off timing reports:
      - +3.504
      - +0.065
 
+Bond pad exits
+--------------
+
+Pad.fR asks that metal leaving a pad opening (dfpad) run on for at least
+7 um. Every one of the 64 bond pads breaks it on Metal2 to TopMetal2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Markers
+     - Pads
+   * - Metal2
+     - 608
+     - 64
+   * - Metal3, Metal4, Metal5, TopMetal1
+     - 64 each
+     - 64
+   * - TopMetal2
+     - 106
+     - 64
+
+The bond pad's metal stack ends 3 um past its opening, on the side of the pad
+cell. On the south pad at x = 385 um, Metal3 to TopMetal1 of the bond pad end
+at y = 143 um and the pad cell's plates start at 147 um (148.5 um on
+TopMetal2), so the metal leaves the opening for 3 um only. On Metal2 the bond
+pad's plate runs into the pad cell, but there it meets the cell's patterned
+Metal2, whose gaps within 7 um of the opening are marked. The bond pads are
+placed abutting their pad cells (``flow/pad_ring.tcl``). A bond pad that
+overlaps its pad cell by 6 um or more would close the gap on Metal3 to
+TopMetal2; whether it also clears the Metal2 markers, and what the kit's other
+pad rules say of an opening over the pad cell, has not been tried.
+
 Not done
 --------
 
-- The sign-off was still running at the time of this record: the kit's main
-  and extra DRC rules on the whole chip and the routing, macros and mutants
-  checks had not reported, so the run has no verdict yet.
-- The verdict cannot be SIGNOFF PASS in any case: the mutants check stays
+- Two of the extra rule sets and the mutants check had not reported at the
+  time of this record, so the run has no verdict yet. It cannot pass: the
+  back-end rules above fail.
+- The verdict cannot be SIGNOFF PASS in any case: besides DRC, the mutants check stays
   open (23 of 30 with this commit's bench, 24 of 30 from ``22ffe95``), the
   phase-roll loop defect of the specification is open, and the ``rtl`` and
   ``lvs`` checks fail on their stale pending rows, which are removed after
