@@ -64,7 +64,8 @@ supply pads, as the package does.
 The bond pads abut their pad cells, and that breaks the kit's recommended
 rule Pad.fR at every pad: the bond pad's metal leaves its opening for 3 um,
 and the pad cell's plates start 4 to 5.5 um further in (run
-``signoff_decap``). The bond pads have to overlap the pad cells instead.
+``signoff_decap``). Bond pads moved 10 um onto their pad cells cleared most
+of the markers on clips, but not those at the opening's corners.
 
 Macros
 ------

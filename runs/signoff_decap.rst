@@ -146,10 +146,32 @@ at y = 143 um and the pad cell's plates start at 147 um (148.5 um on
 TopMetal2), so the metal leaves the opening for 3 um only. On Metal2 the bond
 pad's plate runs into the pad cell, but there it meets the cell's patterned
 Metal2, whose gaps within 7 um of the opening are marked. The bond pads are
-placed abutting their pad cells (``flow/pad_ring.tcl``). A bond pad that
-overlaps its pad cell by 6 um or more would close the gap on Metal3 to
-TopMetal2; whether it also clears the Metal2 markers, and what the kit's other
-pad rules say of an opening over the pad cell, has not been tried.
+placed abutting their pad cells (``flow/pad_ring.tcl``).
+
+A trial on clips of this GDS (two south pads and one east pad, the bond pads
+moved onto their pad cells, the kit's pad, passivation and metal rule tables
+run on the flat clip) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bond pad overlap
+     - Pad.fR markers
+     - Other new markers
+   * - none (as built)
+     - 30 (Metal2 to TopMetal2)
+     - none
+   * - 6 um
+     - 5 (Metal2, Metal5)
+     - M3.b 8, TM1.b 3, where 1 um gaps were left
+   * - 10 um
+     - 6 (Metal1 and Metal2, at the opening's corners, where the pad cell's
+       own Metal1 and Metal2 meet it)
+     - none
+
+Markers at the clips' cut edges (M2.a to TM2.a) were the same in every case
+and are set aside. An overlap alone does not clear the rule, and the flow has
+not been changed.
 
 Not done
 --------
