@@ -176,8 +176,8 @@ not been changed.
 Not done
 --------
 
-- Two of the extra rule sets and the mutants check had not reported at the
-  time of this record, so the run has no verdict yet. It cannot pass: the
+- Two of the extra rule sets had not reported at the time of this record, so
+  the run has no verdict yet. The mutants check was open at 23 of 30. It cannot pass: the
   back-end rules above fail.
 - The verdict cannot be SIGNOFF PASS in any case: besides DRC, the mutants check stays
   open (23 of 30 with this commit's bench, 24 of 30 from ``22ffe95``), the
