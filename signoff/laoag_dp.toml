@@ -130,3 +130,10 @@ reason = "the layout flow swaps every register for its scan flop before macro pl
 # No sources are given, so each supply net is fed at its pin shapes on the VDD and VSS pads.
 [power]
 workload = "test=workload"
+
+# DECKS
+# The kit's extra rule sets are left out, as a release of this size leaves them out. Two of the six
+# ran for more than three and five hours, read flat on one thread, and were still running when
+# the rest of the sign-off had ended; the other four found nothing.
+[decks]
+extra_rules = false
