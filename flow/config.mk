@@ -107,6 +107,7 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export CLOCK_TREE_TOOL_TCL    = $(PROJECT_DIR)/tools/clock_tree.tcl
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 export CLOCK_TREE_MAX_SKEW    = 0.3
+export CLOCK_TREE_APART       = u_core.u_spi_clk_mux.u_mux/A1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -41,6 +41,26 @@ if {![info exists ::clock_tree_planned]} {
     odb::dbRegion_destroy $region
   }
 
+  # TEST CLOCK BRANCH
+  # The SPI registers sit in the northeast corner, over 6 mm from the clk pad, and take clk only
+  # in shift, through the test input of their clock mux. Balanced with the rest, that branch drew
+  # the trunk north past the centroid and took the latest register from 2.8 to 3.9 ns. The test
+  # input is therefore left off clk while the tree is built, and the mux is kept as one cell,
+  # which the builder would otherwise copy for spi_sck.
+  set ::clock_tree_apart {}
+  foreach pin_name $::env(CLOCK_TREE_APART) {
+    lassign [split $pin_name /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $term_name]
+    if {[$iterm getNet] != $clock_net} {
+      error "$pin_name is not on [$clock_net getName]"
+    }
+    $iterm disconnect
+    set_dont_touch [get_cells $inst_name]
+    lappend ::clock_tree_apart $pin_name
+    puts "Left out of the tree: $pin_name"
+  }
+
   # TREE
   # The tree builder lays the trunk itself, buffering the long way from the pad while it builds
   # the tree. A trunk laid by hand ahead of it left the registers 1.6 ns apart, against 0.9 ns.
@@ -59,6 +79,35 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 if {[env_var_exists_and_non_empty CLOCK_TREE_TOOL_TCL]} {
   source $::env(CLOCK_TREE_TOOL_TCL)
+}
+
+# TEST CLOCK BRANCH
+# Each test input that was left out joins the clock net of the nearest clock gate, whose gate
+# and subtree take about as long as the mux and its subtree. It joins after the tree is evened
+# out, which otherwise spends clk skew on the test clock.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clock_gates [get_cells -filter "ref_name=~sg13g2_*lgcp*"]
+foreach pin_name $::clock_tree_apart {
+  lassign [split $pin_name /] inst_name term_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  lassign [$inst getLocation] mux_x mux_y
+  set nearest ""
+  foreach gate $clock_gates {
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $gate
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "no clock gate to join $pin_name to"
+  }
+  set gate_net [[[sta::sta_to_db_inst $nearest] findITerm CLK] getNet]
+  unset_dont_touch [get_cells $inst_name]
+  [$inst findITerm $term_name] connect $gate_net
+  puts "$pin_name joins [$gate_net getName] at [get_full_name $nearest],\
+    [format %.0f [expr {$nearest_distance / double($dbu)}]] um away"
 }
 
 # KEEP THE TREE
