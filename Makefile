@@ -266,10 +266,13 @@ SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim xprop-sim check-flo
 # jobs, was stopped for want of memory (47 GB) in the decks, so four run at a time.
 SIGNOFF_JOBS ?= 4
 
+# A run that moves the main figures renews runs/signoff.csv with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-run
 signoff-run:
 	@mkdir -p $(SIGNOFF_DIR)
-	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --out $(SIGNOFF_DIR)/laoag_dp -j $(SIGNOFF_JOBS) 2>&1 \
+	cd $(PROJECT_DIR) && signoff run signoff/laoag_dp.toml --out $(SIGNOFF_DIR)/laoag_dp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(SIGNOFF_DIR)/signoff.log
 	@tail -n 1 $(SIGNOFF_DIR)/signoff.log | grep -q '^SIGNOFF PASS ' \
 	  || { echo "signoff-run: the verdict is not SIGNOFF PASS"; exit 1; }

@@ -61,11 +61,14 @@ on every one of its bond pads (8 for ``VDD``, 8 for ``VSS``, 6 each for
 ``IOVDD`` and ``IOVSS``), so the IR analysis feeds each rail from all of its
 supply pads, as the package does.
 
-The bond pads abut their pad cells, and that breaks the kit's recommended
-rule Pad.fR at every pad: the bond pad's metal leaves its opening for 3 um,
-and the pad cell's plates start 4 to 5.5 um further in (run
-``signoff_decap``). Bond pads moved 10 um onto their pad cells cleared most
-of the markers on clips, but not those at the opening's corners.
+The bond pads abut their pad cells. The kit's recommended rule Pad.fR asks
+for 7 um of metal past a pad opening, and the pad cell gives 3 um before its
+IOVSS ring, so every bond pad carries Pad.fR markers on Metal2 to TopMetal2
+(970 in run ``signoff_decap``). The sign-off notes these markers of the kit's
+bond pad against its own pad cell and does not count them. The recommended
+rule stays unmet at the pads. A bond pad moved 4 um out and joined to its pad
+cell by metal of its full width would meet it, but that needs a bond pad cell
+of our own, and we keep the kit's.
 
 Macros
 ------
