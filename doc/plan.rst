@@ -748,6 +748,12 @@ or two delay cells on each of about 1,160 live macro inputs, about 19,000 to
 38,000 um2 or 2 to 5% of the standard-cell area. The other hold risk is scan
 shift between tree branches, which chain stitching by location keeps short.
 
+In shift, ``clk`` also reaches the ``spi_sck`` registers in the northeast
+corner, through the test input of the SPI clock mux. That input is kept out of
+the tree's balance and joins the clock net of the nearest bank clock gate once
+the tree is built. Balanced with the other sinks, it drew the trunk 4.5 mm up
+channel B and added about 0.9 ns to every sink (run ``clock_insertion``).
+
 .. list-table::
    :header-rows: 1
 

@@ -198,3 +198,11 @@ notes), the others with the SDC's 5% derates alone.
      - none
      - not routed
      - none
+   * - ``clock_insertion``, SPI test clock input out of the tree's balance
+     - detailed route, own extraction (no sign-off)
+     - +1.020 (flow constraints, slow)
+     - 0.0
+     - +0.051 (fast)
+     - 13 tracks
+     - 0 router violations
+     - not read
