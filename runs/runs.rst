@@ -11,6 +11,10 @@ own violations; the deck's count is in the run's record. Area is the design area
 it. Runs marked aim time as sign-off will (``set_signoff_aim``, see the tools
 notes), the others with the SDC's 5% derates alone.
 
+``runs/signoff.csv`` holds the main figures of the last whole sign-off. It is
+written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``), and
+later runs are held to it within 2%.
+
 .. list-table::
    :header-rows: 1
 
@@ -206,3 +210,11 @@ notes), the others with the SDC's 5% derates alone.
      - 13 tracks
      - 0 router violations
      - not read
+   * - ``signoff_clock``, layout of ``3ee0ae9``, straight clock trunk
+     - sealed and filled GDS with decap, whole sign-off, verdict OPEN (mutants)
+     - +1.150 (sign-off, func slow)
+     - 0.0
+     - +0.059 (fast)
+     - 14 tracks
+     - 0 router violations
+     - 5,328,917

@@ -177,9 +177,11 @@ Not done
 --------
 
 - Two of the extra rule sets had not reported at the time of this record, so
-  the run has no verdict yet. The mutants check was open at 23 of 30. It cannot pass: the
-  back-end rules above fail.
-- The verdict cannot be SIGNOFF PASS in any case: besides DRC, the mutants check stays
+  the run has no verdict yet. The mutants check was open at 23 of 30. We
+  took the back-end markers above for a failure of the check, but the
+  sign-off notes these markers of the kit's bond pad and does not count
+  them (run ``signoff_clock``).
+- The verdict cannot be SIGNOFF PASS in any case: the mutants check stays
   open (23 of 30 with this commit's bench, 24 of 30 from ``22ffe95``), the
   phase-roll loop defect of the specification is open, and the ``rtl`` and
   ``lvs`` checks fail on their stale pending rows, which are removed after
