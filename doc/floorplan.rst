@@ -257,8 +257,10 @@ between 38% and 49%.
 The kit's DRC deck, main and extra rules without density, found no marker on
 the fill in clips of 300 to 700 um of the placed and the routed layouts (a
 chip corner with ring and pads, the east pad ring, the south logic band, an
-SRAM corner and a channel). Markers at a clip's cut edges were set aside. The
-whole filled chip has not been through the deck.
+SRAM corner and a channel). Markers at a clip's cut edges were set aside. On
+the whole filled chip, the sign-off's main rules and density rules found no
+counted marker (run ``signoff_clock``). The extra rules were not run on the
+whole chip.
 
 Run ``gds_fill`` took the present tree to ``6_final.gds`` in a build folder
 of its own (die 3,853 um, 4.5 minutes for the whole flow on four threads) and
