@@ -22,7 +22,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
   $(foreach size,2048x64 1024x64 512x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 
-.PHONY: all synth synth-units floorplan place clean check-floorplan check-floorplan-selftest FORCE
+.PHONY: all synth synth-units floorplan place clean check-floorplan check-floorplan-selftest check-floorplan-routed FORCE
 all: place
 
 # STAMPS
@@ -110,6 +110,12 @@ check-floorplan: $(BUILD)/placed.def
 
 check-floorplan-selftest:
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --selftest
+
+# The routed DEF is held to the pad list: cells, bond order, bond pads and port pins.
+check-floorplan-routed: $(RESULTS)/6_final.gds
+	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(RESULTS)/6_final.def \
+	  --floorplan-def $(BUILD)/floorplan.def --config $(PROJECT_DIR)/flow/config.mk --pads $(PAD_LIST) \
+	  --stage routed $(addprefix --lef ,$(LAYOUT_LEFS))
 
 # PLACEMENT CHECKS
 # The placed DEF is held to the constraints, the macro rules and the supplies, and the logs
@@ -260,7 +266,7 @@ check-early: $(BUILD)/placed.def
 # project's own scripts run. Every step runs even where an earlier one failed, and the target
 # fails unless all of them pass. Misses that stand are listed in signoff/pending.
 SIGNOFF_DIR   = $(PROJECT_DIR)/build/signoff
-SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim xprop-sim check-floorplan
+SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim xprop-sim check-floorplan check-floorplan-routed
 
 # The decks read the whole chip flat, one process each. A run at eight jobs, beside other
 # jobs, was stopped for want of memory (47 GB) in the decks, so four run at a time.

@@ -15,6 +15,11 @@ UTILIZATION_TOLERANCE = 2.0
 SCAN_CHAINS = 5
 SPI_OUTPUT = re.compile(r"(^|\.)u_spi\.spi_miso(\$|$)")
 SYNC_FIRST_STAGE = re.compile(r"\.(meta|stage1)\$")
+BOND_PAD = "bondpad_70x70"
+BOND_PREFIX = "IO_BOND_"
+SUPPLY_PORTS = {"VDD": "VDD", "VSS": "VSS", "VDDIO": "IOVDD", "VSSIO": "IOVSS"}
+NUMBERING = {"west": (1, -1), "south": (0, 1), "east": (1, 1), "north": (0, -1)}  # axis, sense of bond order
+EDGE_TOLERANCE = 0.005
 
 
 # READERS
@@ -23,12 +28,20 @@ def read_lef(paths):
     masters = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": (0.0, 0.0)}
+                    masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                elif name and pin and words == ["END", pin]:
+                    pin = None
+                elif name and pin and words[:1] == ["LAYER"] and len(words) >= 2:
+                    masters[name]["pins"][pin].add(words[1])
+                elif name and words[:1] == ["PIN"] and len(words) >= 2:
+                    pin = words[1]
+                    masters[name]["pins"][pin] = set()
                 elif name and words[:1] == ["CLASS"]:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[:1] == ["SIZE"] and len(words) >= 4:
@@ -38,13 +51,17 @@ def read_lef(paths):
     return masters
 
 
-def read_def(path):
+def read_def(path, keep_master=None, keep_net=None):
     design = {"units": 1000.0, "die": None, "rows": [], "components": {},
-              "blockages": [], "pins": {}, "nets": {}}
+              "blockages": [], "pins": {}, "nets": {}, "keep_master": keep_master, "keep_net": keep_net}
     section = None
     statement = []
+    skipping = False
     with open(path) as def_file:
         for line in def_file:
+            if skipping:
+                skipping = not line.rstrip().endswith(";")
+                continue
             words = line.split()
             if not words:
                 continue
@@ -64,7 +81,11 @@ def read_def(path):
                 continue
             statement.append(line.strip())
             if not statement[-1].endswith(";"):
-                continue
+                # Only the connection list of a net is read. Its wiring is passed over, which
+                # keeps a routed DEF small in memory.
+                if section not in ("NETS", "SPECIALNETS") or "+" not in line:
+                    continue
+                skipping = True
             parse_statement(design, section, " ".join(statement))
             statement = []
     return design
@@ -73,6 +94,9 @@ def read_def(path):
 def parse_statement(design, section, statement):
     units = design["units"]
     if section == "COMPONENTS" and statement.startswith("-"):
+        words = statement.split()
+        if design["keep_master"] and len(words) > 2 and not design["keep_master"](words[2]):
+            return
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
                          statement)
         if match:
@@ -96,17 +120,44 @@ def parse_statement(design, section, statement):
         words = statement.split()
         net = re.search(r"\+\s+NET\s+(\S+)", statement)
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
-        design["pins"][words[1]] = {"net": net.group(1) if net else words[1],
-                                    "direction": direction.group(1) if direction else ""}
+        design["pins"][words[1].replace("\\", "")] = {
+            "net": (net.group(1) if net else words[1]).replace("\\", ""),
+            "direction": direction.group(1) if direction else "", "shapes": pin_shapes(statement, units)}
     elif section in ("NETS", "SPECIALNETS") and statement.startswith("-"):
         # The layout writes the nets between ports and pads as special nets, and a net may
         # stand in both sections.
         name = statement.split()[1].replace("\\", "")
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
         connections = [(inst.replace("\\", ""), pin) for inst, pin in connections]
+        if design["keep_net"] and not design["keep_net"](connections):
+            return
         known = design["nets"].setdefault(name, [])
         present = set(known)
         known.extend(connection for connection in connections if connection not in present)
+
+
+def pin_shapes(statement, units):
+    """Pin shapes in um, each as (layer, rect), with rect None for a port that is not placed."""
+    ports = re.split(r"\+\s+PORT\b", statement)
+    shapes = []
+    for port in ports[1:] if len(ports) > 1 else ports:
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)[^()+]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                            port)
+        for layer, *corners in layers:
+            if not place:
+                shapes.append((layer, None))
+                continue
+            x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            points = [turn(orient, int(corners[0]), int(corners[1])), turn(orient, int(corners[2]), int(corners[3]))]
+            shapes.append((layer, [(x + min(p[0] for p in points)) / units, (y + min(p[1] for p in points)) / units,
+                                   (x + max(p[0] for p in points)) / units, (y + max(p[1] for p in points)) / units]))
+    return shapes
+
+
+def turn(orient, x, y):
+    return {"N": (x, y), "S": (-x, -y), "W": (-y, x), "E": (y, -x),
+            "FN": (-x, y), "FS": (x, -y), "FW": (-y, -x), "FE": (y, x)}[orient]
 
 
 def read_config(path):
@@ -212,10 +263,7 @@ def check_pads(report, design, masters, pads):
         if component is None or component.get("status") not in ("PLACED", "FIXED"):
             misplaced.append("%s unplaced" % pad["instance"])
             continue
-        box = outline(component, masters)
-        distances = {"west": box[0] - die[0], "south": box[1] - die[1],
-                     "east": die[2] - box[2], "north": die[3] - box[3]}
-        side = min(distances, key=distances.get)
+        side = nearest_side(outline(component, masters), die)
         if side != pad["side"]:
             misplaced.append("%s on %s, listed %s" % (pad["instance"], side, pad["side"]))
     for side in ("west", "south", "east", "north"):
@@ -224,6 +272,158 @@ def check_pads(report, design, masters, pads):
             misplaced.append("%d pads listed on %s" % (count, side))
     report.result("pad sides", not misplaced,
                   "; ".join(misplaced) if misplaced else "%d pads on their listed sides" % len(pads))
+
+
+def placed(design, name):
+    component = design["components"].get(name)
+    return component if component and component.get("status") in ("PLACED", "FIXED") else None
+
+
+def nearest_side(box, die):
+    distances = {"west": box[0] - die[0], "south": box[1] - die[1],
+                 "east": die[2] - box[2], "north": die[3] - box[3]}
+    return min(distances, key=distances.get)
+
+
+def contains(outer, inner):
+    return (inner[0] >= outer[0] - EDGE_TOLERANCE and inner[1] >= outer[1] - EDGE_TOLERANCE
+            and inner[2] <= outer[2] + EDGE_TOLERANCE and inner[3] <= outer[3] + EDGE_TOLERANCE)
+
+
+def check_pad_cells(report, design, pads):
+    faults = []
+    for pad in pads:
+        component = design["components"].get(pad["instance"])
+        if component is None:
+            faults.append("%s missing" % pad["instance"])
+        elif component["master"] != pad["cell"]:
+            faults.append("%s is %s, listed %s" % (pad["instance"], component["master"], pad["cell"]))
+    report.result("pad cells", not faults, "; ".join(faults) if faults else
+                  "%d pads with their listed cells" % len(pads))
+
+
+def check_pad_order(report, design, masters, pads):
+    die = [n / design["units"] for n in design["die"]]
+    faults = []
+    bond_order = sorted(pads, key=lambda pad: (list(NUMBERING).index(pad["side"]) if pad["side"] in NUMBERING
+                                               else len(NUMBERING), pad["position"]))
+    numbers = [int(pad["pin"]) if pad["pin"].strip().isdigit() else None for pad in bond_order]
+    if numbers != list(range(1, len(pads) + 1)):
+        faults.append("package pins do not count 1 to %d in bond order" % len(pads))
+    for side, (axis, sense) in NUMBERING.items():
+        listed = [pad for pad in bond_order if pad["side"] == side]
+        if [pad["position"] for pad in listed] != list(range(1, len(listed) + 1)):
+            faults.append("%s positions are not 1 to %d" % (side, len(listed)))
+        along = {}
+        for pad in listed:
+            component = placed(design, pad["instance"])
+            if component is None or component["master"] not in masters:
+                faults.append("%s order not judged, %s not placed" % (side, pad["instance"]))
+                break
+            box = outline(component, masters)
+            if nearest_side(box, die) != side:
+                faults.append("%s order not judged, %s stands on another side" % (side, pad["instance"]))
+                break
+            along[pad["instance"]] = sense * (box[axis] + box[axis + 2]) / 2
+        else:
+            order = sorted(listed, key=lambda pad: along[pad["instance"]])
+            for place, (want, have) in enumerate(zip(listed, order), 1):
+                if want is not have:
+                    faults.append("%s place %d holds %s, listed %s"
+                                  % (side, place, have["instance"], want["instance"]))
+                    break
+            centres = sorted(along.values())
+            if any(b - a < EDGE_TOLERANCE for a, b in zip(centres, centres[1:])):
+                faults.append("two %s pads share a place" % side)
+    report.result("pad order", not faults, "; ".join(faults) if faults else
+                  "%d pads in bond order, counter-clockwise from the north end of the west side" % len(pads))
+
+
+def check_bond_pads(report, design, masters, pads):
+    die = [n / design["units"] for n in design["die"]]
+    faults = []
+    listed = set()
+    for pad in pads:
+        name = BOND_PREFIX + pad["instance"]
+        listed.add(name)
+        cell = placed(design, pad["instance"])
+        bond = placed(design, name)
+        if cell is None or cell["master"] not in masters:
+            faults.append("bond pad of %s not judged, no placed pad cell" % pad["instance"])
+            continue
+        if bond is None:
+            faults.append("%s has no placed bond pad %s" % (pad["instance"], name))
+            continue
+        if bond["master"] != BOND_PAD or BOND_PAD not in masters:
+            faults.append("%s is %s, not %s" % (name, bond["master"], BOND_PAD))
+            continue
+        cell_box = outline(cell, masters)
+        box = outline(bond, masters)
+        side = nearest_side(cell_box, die)
+        gap = {"west": cell_box[0] - box[2], "south": cell_box[1] - box[3],
+               "east": box[0] - cell_box[2], "north": box[1] - cell_box[3]}[side]
+        low, high = (1, 3) if side in ("west", "east") else (0, 2)
+        if abs(gap) > EDGE_TOLERANCE:
+            faults.append("%s stands %.3f um off the outer edge of %s" % (name, gap, pad["instance"]))
+        elif box[low] < cell_box[low] - EDGE_TOLERANCE or box[high] > cell_box[high] + EDGE_TOLERANCE:
+            faults.append("%s reaches past the ends of %s" % (name, pad["instance"]))
+    extra = sorted(name for name in design["components"] if name.startswith(BOND_PREFIX) and name not in listed)
+    if extra:
+        faults.append("%d bond pads without a listed pad, such as %s" % (len(extra), extra[0]))
+    report.result("bond pads", not faults, "; ".join(faults) if faults else
+                  "%d %s, each against the outer edge of its pad cell" % (len(pads), BOND_PAD))
+
+
+def check_port_pins(report, design, masters, pads):
+    bonds = {}
+    for pad in pads:
+        bond = placed(design, BOND_PREFIX + pad["instance"])
+        if bond and bond["master"] in masters:
+            bonds[pad["instance"]] = outline(bond, masters)
+    layers = masters.get(BOND_PAD, {}).get("pins", {}).get("pad", set())
+    ports = {}
+    for pad in pads:
+        ports.setdefault(SUPPLY_PORTS.get(pad["signal"], pad["signal"]), []).append(pad)
+    faults = []
+    for port, port_pads in sorted(ports.items()):
+        pin = design["pins"].get(port)
+        if pin is None:
+            faults.append("no port %s" % port)
+            continue
+        supply = port_pads[0]["signal"] in SUPPLY_PORTS
+        if len(pin["shapes"]) != len(port_pads):
+            faults.append("%s has %d pin shapes for %d pads" % (port, len(pin["shapes"]), len(port_pads)))
+        for layer, rect in pin["shapes"]:
+            if rect is None:
+                faults.append("a pin of %s is not placed" % port)
+                continue
+            owners = [pad for pad, box in bonds.items() if contains(box, rect)]
+            if not owners:
+                faults.append("a pin of %s at (%.1f, %.1f) lies on no bond pad" % (port, rect[0], rect[1]))
+            elif not set(owners) & set(pad["instance"] for pad in port_pads):
+                faults.append("a pin of %s lies on the bond pad of %s" % (port, owners[0]))
+            if layer not in layers:
+                faults.append("a pin of %s is on %s, which the bond pad does not carry" % (port, layer))
+        connections = set(design["nets"].get(pin["net"], []))
+        for pad in port_pads:
+            if pad["instance"] not in bonds:
+                faults.append("%s has no bond pad for the pin of %s" % (pad["instance"], port))
+                continue
+            count = sum(1 for layer, rect in pin["shapes"] if rect and contains(bonds[pad["instance"]], rect))
+            if count != 1:
+                faults.append("%s has %d pins on the bond pad of %s" % (port, count, pad["instance"]))
+            needed = [(BOND_PREFIX + pad["instance"], "pad")] + ([] if supply else [(pad["instance"], "pad")])
+            missing = [inst for inst, pin_name in needed if (inst, pin_name) not in connections]
+            if missing:
+                faults.append("net %s does not reach %s" % (pin["net"], " or ".join(missing)))
+    unlisted = sorted(set(design["pins"]) - set(ports))
+    if unlisted:
+        faults.append("ports without a listed pad: %s" % " ".join(unlisted))
+    supplies = [port for port, port_pads in ports.items() if port_pads[0]["signal"] in SUPPLY_PORTS]
+    report.result("port pins", not faults, "; ".join(faults) if faults else
+                  "%d signal ports with one pin on their own bond pad, %d supply ports with one pin on each "
+                  "of their %d bond pads" % (len(ports) - len(supplies), len(supplies),
+                                            sum(len(ports[port]) for port in supplies)))
 
 
 def check_macros(report, design, masters):
@@ -336,6 +536,9 @@ def read_chains(path):
 
 
 def check_scan(report, design, stage, chains_path):
+    if stage == "routed":
+        report.note("scan chains", "judged on the placed DEF at the stitched stage")
+        return
     if stage != "stitched":
         report.note("scan chains", "not judged at the %s stage: chains are stitched after the first "
                                    "global placement" % stage)
@@ -449,6 +652,20 @@ MACRO padOut
   CLASS PAD OUTPUT ;
   SIZE 80 BY 180 ;
 END padOut
+MACRO padSupply
+  CLASS PAD POWER ;
+  SIZE 80 BY 180 ;
+END padSupply
+MACRO bondpad_70x70
+  CLASS COVER ;
+  SIZE 70 BY 70 ;
+  PIN pad
+    PORT
+      LAYER Metal5 ;
+        RECT 0 0 70 70 ;
+    END
+  END pad
+END bondpad_70x70
 MACRO cell
   CLASS CORE ;
   SIZE 40 BY 20 ;
@@ -466,9 +683,12 @@ SELFTEST_CHAINS = [
 ]
 
 
+SELFTEST_SUPPLIES = {3: "VDD", 4: "VSS", 12: "VDDIO", 13: "VSSIO"}
+
+
 def selftest_scan(fault):
-    """Stitched chains as the layout writes them: pad nets as special nets, a buffer in chain 2,
-    and a synchronizer pair in chain 1 whose second stage takes its scan data from its D net."""
+    """Stitched chains as the layout writes them: a buffer in chain 2, and a synchronizer pair
+    in chain 1 whose second stage takes its scan data from its D net."""
     chains = [list(order) for order in SELFTEST_CHAINS]
     if fault == "head":
         chains[0][0], chains[0][1] = chains[0][1], chains[0][0]
@@ -502,18 +722,10 @@ def selftest_scan(fault):
         del scan_data[chains[3][0]]
     for register, net in scan_data.items():
         nets[net].append((register, "SCD"))
-    special = {}
-    pins = []
-    for chain in range(SCAN_CHAINS):
-        for port, pad, direction in (("scan_in[%d]", "u_pad_scan_in_%d", "INPUT"),
-                                     ("scan_out[%d]", "u_pad_scan_out_%d", "OUTPUT")):
-            special[port % chain] = [("PIN", port % chain), (pad % chain, "pad")]
-            pins.append("    - %s + NET %s + SPECIAL + DIRECTION %s + USE SIGNAL ;" % (port % chain, port % chain,
-                                                                                     direction))
     chain_lines = ["chain\tposition\tregister"]
     for chain, order in enumerate(chains):
         chain_lines += ["%d\t%d\t%s" % (chain, position, register) for position, register in enumerate(order)]
-    return cells, nets, special, pins, chain_lines
+    return cells, nets, chain_lines
 
 
 def def_name(name):
@@ -547,29 +759,63 @@ def selftest_files(folder, fault):
     cells = int(round((0.52 * side * side - 8 * strip_w * strip_h - 784.48 * (336.46 + 191.34)) / 800.0))
     if fault == "utilization":
         cells = int(cells * 1.4)
-    scan_cells, nets, special, pins, chain_lines = selftest_scan(fault)
+    scan_cells, nets, chain_lines = selftest_scan(fault)
     components += [("u_core.cell%d" % n, "cell", 0, 0, "N") for n in range(cells - len(scan_cells))]
     components += [(name, "cell", 0, 0, "N") for name in scan_cells]
+
+    # Pad ring: supplies on three sides, the scan pads on the north side
     pad_lines = ["pin\tside\tposition\tinstance\tsignal\tcell"]
     pitch = (die - 640) / 16
     pin = 1
+    special = {}
+    ports = {}
+    bond_centres = {}
     for side_name in ("west", "south", "east", "north"):
         for position in range(1, 17):
-            name = "u_pad_%s_%d" % (side_name, position)
+            name, signal, cell, direction = "u_pad_%s_%d" % (side_name, position), "sig%d" % pin, "pad", "INPUT"
+            if side_name == "north" and position > 6:
+                chain, kind = (position - 7) // 2, ("in", "out")[(position - 7) % 2]
+                name, signal = "u_pad_scan_%s_%d" % (kind, chain), "scan_%s[%d]" % (kind, chain)
+                if kind == "out":
+                    cell, direction = "padOut", "OUTPUT"
+            elif side_name != "north" and position in SELFTEST_SUPPLIES:
+                signal, cell = SELFTEST_SUPPLIES[position], "padSupply"
+            pad_lines.append("%d\t%s\t%d\t%s\t%s\t%s" % (pin, side_name, position, name, signal, cell))
             slot = 17 - position if side_name in ("west", "north") else position
+            if fault == "swap" and pin in (6, 7):
+                slot = 17 - (13 - position)
             along = 320 + (slot - 0.5) * pitch - 40
-            placed_side = side_name
-            if fault == "pad" and pin == 17:
-                placed_side = "north"
+            placed_side = "north" if fault == "pad" and pin == 17 else side_name
             x, y, orient = {"west": (140, along, "FW"), "east": (die - 320, along, "W"),
                             "south": (along, 140, "N"), "north": (along, die - 320, "FS")}[placed_side]
-            components.append((name, "pad", x, y, orient))
-            pad_lines.append("%d\t%s\t%d\t%s\tsig%d\tpad" % (pin, side_name, position, name, pin))
+            bond_x, bond_y = {"west": (70, along + 5), "east": (die - 140, along + 5),
+                              "south": (along + 5, 70), "north": (along + 5, die - 140)}[placed_side]
+            if fault == "bondoff" and pin == 40:
+                bond_x += 10
+            components.append((name, "padOut" if fault == "master" and pin == 8 else cell, x, y, orient))
+            if not (fault == "nobond" and pin == 22):
+                components.append((BOND_PREFIX + name, BOND_PAD, bond_x, bond_y, orient))
+            bond_centres[name] = (bond_x + 35, bond_y + 35)
+            port = SUPPLY_PORTS.get(signal, signal)
+            if signal in SUPPLY_PORTS:
+                ports.setdefault(port, ("INPUT", "POWER" if "DD" in port else "GROUND", []))[2].append(name)
+                special.setdefault(port, [("PIN", port)]).append((BOND_PREFIX + name, "pad"))
+            else:
+                ports[port] = (direction, "SIGNAL", [name])
+                special[port] = [("PIN", port), (name, "pad"), (BOND_PREFIX + name, "pad")]
             pin += 1
-    for chain in range(SCAN_CHAINS):
-        along = die / 2 + (chain - SCAN_CHAINS) * 2 * pitch
-        components.append(("u_pad_scan_out_%d" % chain, "padOut", along, die - 320, "FS"))
-        components.append(("u_pad_scan_in_%d" % chain, "pad", along + pitch, die - 320, "FS"))
+
+    # Port pins on the bond pads
+    if fault == "pin":
+        ports["sig9"][2][0] = "u_pad_west_10"
+    if fault == "supply":
+        ports["VDD"][2][1] = "u_pad_west_3"
+    pins = []
+    for port, (direction, use, port_pads) in ports.items():
+        pins.append("    - %s + NET %s + SPECIAL + DIRECTION %s + USE %s" % (port, port, direction, use) + "".join(
+            " + PORT + LAYER Metal5 ( -35000 -35000 ) ( 35000 35000 ) + FIXED ( %d %d ) N"
+            % tuple(int(v * units) for v in bond_centres[pad]) for pad in port_pads) + " ;")
+
     blockages = []
     if fault != "keepout":
         for column in (0, 2):
@@ -615,45 +861,82 @@ def selftest_files(folder, fault):
 
 def run_checks(def_path, floorplan_def, lefs, config, pads, stage, chains=None):
     masters = read_lef(lefs)
-    design = read_def(def_path)
+    if stage == "routed":
+        # Standard cells and the nets between them are left out of a routed DEF, and the
+        # utilization is taken from the floorplan DEF.
+        design = read_def(def_path, keep_master=lambda master: not masters.get(master, {}).get("class", "")
+                          .startswith("CORE"), keep_net=lambda connections: any(inst == "PIN" for inst, pin
+                                                                               in connections))
+    else:
+        design = read_def(def_path)
     floorplan = read_def(floorplan_def) if floorplan_def else design
     settings = read_config(config)
+    pad_list = read_pads(pads)
     report = Report()
     check_utilization(report, floorplan, masters)
-    check_pads(report, design, masters, read_pads(pads))
+    check_pads(report, design, masters, pad_list)
+    if stage == "routed":
+        check_pad_cells(report, design, pad_list)
+        check_pad_order(report, design, masters, pad_list)
+        check_bond_pads(report, design, masters, pad_list)
+        check_port_pins(report, design, masters, pad_list)
+    else:
+        report.note("pad ring", "cells, bond order, bond pads and port pins are judged at the routed stage")
     channels = check_macros(report, design, masters)
-    check_channels(report, design, channels, settings)
+    # The channel limits are removed before detailed placement, so a routed DEF is judged by
+    # the limits of its floorplan.
+    check_channels(report, floorplan if stage == "routed" else design, channels, settings)
     check_layers(report, settings)
     check_scan(report, design, stage, chains)
     return report
 
 
+SELFTEST_CASES = [
+    (None, "stitched", None, ""),
+    (None, "routed", None, ""),
+    ("orientation", "stitched", "macro orientation", ""),
+    ("row", "stitched", "strip rows", ""),
+    ("pad", "stitched", "pad sides", ""),
+    ("keepout", "stitched", "channel keep-outs", ""),
+    ("layers", "stitched", "routing layers", ""),
+    ("utilization", "stitched", "utilization", ""),
+    ("chain", "stitched", "scan chains", "scan_out[1] leads back to scan_in[2]"),
+    ("open", "stitched", "scan chains", "scan_out[3] leads back to no scan input"),
+    ("head", "stitched", "scan chains", "chain 0 is headed by u_core.u_spi.bit_count[0]"),
+    ("tail", "stitched", "scan chains", "chain 4 ends on synchronizer stage"),
+    ("master", "routed", "pad cells", "u_pad_west_8 is padOut, listed pad"),
+    ("swap", "routed", "pad order", "west place 6 holds u_pad_west_7, listed u_pad_west_6"),
+    ("nobond", "routed", "bond pads", "u_pad_south_6 has no placed bond pad"),
+    ("bondoff", "routed", "bond pads", "IO_BOND_u_pad_east_8 stands 10.000 um off the outer edge"),
+    ("pin", "routed", "port pins", "a pin of sig9 lies on the bond pad of u_pad_west_10"),
+    ("supply", "routed", "port pins", "VDD has 2 pins on the bond pad of u_pad_west_3"),
+]
+
+
 def selftest():
-    expected = {None: None, "orientation": ("macro orientation", ""), "row": ("strip rows", ""),
-                "pad": ("pad sides", ""), "keepout": ("channel keep-outs", ""), "layers": ("routing layers", ""),
-                "utilization": ("utilization", ""), "chain": ("scan chains", "scan_out[1] leads back to scan_in[2]"),
-                "open": ("scan chains", "scan_out[3] leads back to no scan input"),
-                "head": ("scan chains", "chain 0 is headed by u_core.u_spi.bit_count[0]"),
-                "tail": ("scan chains", "chain 4 ends on synchronizer stage")}
     missed = []
-    for fault, check in expected.items():
+    for fault, stage, check, detail in SELFTEST_CASES:
         with tempfile.TemporaryDirectory() as folder:
             paths = selftest_files(folder, fault)
-            report = run_checks(paths["test.def"], None, [paths["test.lef"]], paths["config.mk"],
-                                paths["pads.tsv"], "stitched", paths["chains.tsv"])
-        failed = [line.split()[1] for line in report.lines if line.startswith("FAIL")]
-        label = fault or "good floorplan"
-        if fault is None and report.failed:
-            missed.append("%s: failed %s" % (label, ", ".join(failed)))
-        elif fault is not None and not any(line.startswith("FAIL") and check[0] in line and check[1] in line
-                                           for line in report.lines):
+            report = run_checks(paths["test.def"], paths["test.def"] if stage == "routed" else None,
+                                [paths["test.lef"]], paths["config.mk"], paths["pads.tsv"], stage, paths["chains.tsv"])
+        failed = [line[7:29].strip() for line in report.lines if line.startswith("FAIL")]
+        label = "%s (%s)" % (fault or "good floorplan", stage)
+        if fault is None:
+            if report.failed:
+                missed.append("%s: failed %s" % (label, ", ".join(failed)))
+            print("%-26s %s" % (label, "FAILS " + ", ".join(failed) if report.failed else "passes"))
+            continue
+        caught = any(line.startswith("FAIL") and line[7:29].strip() == check and detail in line
+                     for line in report.lines)
+        if not caught:
             missed.append("%s: the fault was not found" % label)
-        print("%-16s %s" % (label, "caught by " + check[0] if fault else
-                            ("passes" if not report.failed else "FAILS")))
+        print("%-26s %s" % (label, ("caught by " + ", ".join(failed)) if caught else "MISSED"))
     if missed:
         print("SELFTEST FAIL: " + "; ".join(missed))
         return 1
-    print("SELFTEST PASS: the good floorplan passes and each of %d faults is caught" % (len(expected) - 1))
+    faults = sum(1 for case in SELFTEST_CASES if case[0])
+    print("SELFTEST PASS: the good floorplan passes at both stages and each of %d faults is caught" % faults)
     return 0
 
 
@@ -664,7 +947,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--config")
     parser.add_argument("--pads")
-    parser.add_argument("--stage", choices=("floorplan", "placed", "stitched"), default="placed")
+    parser.add_argument("--stage", choices=("floorplan", "placed", "stitched", "routed"), default="placed")
     parser.add_argument("--chains", help="chain file of the stitched stage")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
@@ -674,8 +957,14 @@ def main():
         if not getattr(args, option) or not os.path.exists(getattr(args, option)):
             print("FAIL   inputs                 missing --%s" % option.replace("_path", ""))
             return 1
+    if not args.lef or not all(os.path.exists(path) for path in args.lef):
+        print("FAIL   inputs                 missing --lef")
+        return 1
     if args.stage == "stitched" and (not args.chains or not os.path.exists(args.chains)):
         print("FAIL   inputs                 missing --chains, which the stitched stage needs")
+        return 1
+    if args.stage == "routed" and (not args.floorplan_def or not os.path.exists(args.floorplan_def)):
+        print("FAIL   inputs                 missing --floorplan-def, which the routed stage needs")
         return 1
     report = run_checks(args.def_path, args.floorplan_def, args.lef, args.config, args.pads, args.stage,
                         args.chains)
