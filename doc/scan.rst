@@ -165,8 +165,9 @@ The stitch checks:
 
 Equivalence with the RTL holds ``scan_en`` at 0 and leaves ``scan_out`` out of
 both designs. The repaired netlist of run ``place_scan`` was proved equal that
-way once, by hand. The project's equivalence step has yet to run on a layout
-with scan.
+way once, by hand. The sign-off's equivalence check compares the routed
+netlist, scan included, with the synthesized one in the same way (``scan_en``
+at 0, ``scan_out`` left out), and passed in run ``signoff_clock``.
 
 The floorplan check (``scripts/check_floorplan.py --stage stitched --chains``)
 traces the chains again in the placed DEF, where the layout writes the nets
@@ -294,41 +295,24 @@ floating value fails:
 The address and data pins of the SRAMs are not watched. ``make xprop-sim-rtl``
 runs the same testbench on the RTL.
 
-.. list-table:: Run ``scan_sim_placed``: unknown in all 703 samples (103 in reset, 600 after)
-   :header-rows: 1
+In ``make signoff`` of run ``signoff_clock`` both the netlist run and the
+check passed::
 
-   * - Signal
-     - Netlist
-     - RTL
-   * - ``scan_out[0]`` to ``scan_out[3]``
-     - unknown
-     - known (tied low)
-   * - ``A_BM`` of ``u_bank_dline``, ``u_bank_hist0`` to ``u_bank_hist3`` and
-       ``u_bank_state``
-     - unknown
-     - unknown
-   * - all other outputs and watched SRAM pins
-     - known
-     - known
+   XPROP PASS: outputs and the pins of 10 SRAM macros known in 103 samples in reset and 600 after it
 
-Both targets fail. We list the two causes as misses:
+Two causes of unknowns were found in earlier runs (``scan_sim_placed`` and
+``scan_sim_cts``) and mended in the RTL:
 
-- ``A_BM`` comes from ``wmask_q`` of ``bank_port``, which has no reset and is
-  loaded only on the bank's gated clock, so the mask stays unknown until the
-  first access to the bank. The macro ignores the mask while ``A_MEN`` is low,
-  but the check counts the mask as a control pin.
-- In the netlist, ``scan_out[i]`` is the ``Q`` of the last register of chain
-  ``i``. Chains 0 to 3 end on data registers without reset (``rdata``,
-  ``wdata_q``, ``window``, ``tap_in``), so four scan outputs are unknown in
-  ``func`` and also while ``rst_n`` is low, where *Laoag-DP interface* (Ports)
-  asks for every output to be low. Chain 4 ends on a register with reset.
+- ``A_BM`` came from ``wmask_q`` of ``bank_port``, which had no reset and was
+  loaded only on the bank's gated clock, so the mask stayed unknown until the
+  first access to the bank. The mask registers now have a reset.
+- ``scan_out[i]`` is the ``Q`` of the last register of chain ``i``, and chains
+  0 to 3 ended on data registers without reset, so four scan outputs were
+  unknown in ``func`` and while ``rst_n`` was low. Each chain now ends on a
+  register with its own reset (Chains, above).
 
-Of the 7,952 registers in the netlist, 5,766 have their reset pin tied high,
-because their RTL has no reset. *Laoag-DP design specification* (Resets) says
-that ``rst_n`` resets every register in the chip.
-
-Run ``scan_sim_cts`` gave the same unknowns on the netlist behind the clock
-tree.
+Registers whose RTL has no reset still get their reset pin tied high. The
+count is given in *Laoag-DP design specification*, Resets.
 
 ``make xprop-sim-selftest`` ties the reset pin of the ``host_clk`` register high
 in a copy of the netlist. ``host_clk`` and ``host_valid`` then stay unknown,
