@@ -16,3 +16,6 @@ LAYOUT_FLOW_ARGS = POST_FLOORPLAN_TCL=$(PROJECT_DIR)/tools/signoff_aim.tcl
 # SIMULATION AND EQUIVALENCE
 SIM_TOOL   = poppy
 EQUIV_TOOL = eqcheck
+
+# VIEWS
+VIEWS_HOOK = $(PROJECT_DIR)/tools/views_timing.tcl
