@@ -101,6 +101,7 @@ place: $(BUILD)/placed.def
 # CLOCK TREE, ROUTING AND FINISH
 include $(PROJECT_DIR)/flow/backend.mk
 include $(PROJECT_DIR)/flow/gds.mk
+include $(PROJECT_DIR)/flow/views.mk
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
