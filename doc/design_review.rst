@@ -119,7 +119,7 @@ later stage of the flow say so.
      - The call-state fields come to 550 to 678 bits a call against 512.
      - medium
      - The specification fixes the word map with narrower predictor fields,
-       485 bits in eight words.
+       505 bits in eight words.
      - reference model test that the fields fit their words without overlap
    * - R13
      - An SPI read cannot return its first bit one edge after the address,
@@ -161,3 +161,380 @@ later stage of the flow say so.
        and repaired for hold.
      - ``shift`` timing at every corner in the sign-off run
        (``runs/signoff_full.rst``)
+   * - R14
+     - A far echo that does not roll (no carrier link) is lost once the loop
+       runs. The transmit signal is real, so only ``c * w_re - s * w_im``
+       reaches ``z_re``. With no roll the imaginary taps have nothing to fit, a
+       change of ``phi`` only scales ``z_re``, and ``pe`` has no mean. ``freq``
+       then walks off and the taps cannot follow the spinning rotation. In the
+       review model without a receive signal, ``loop_k1`` = 3 and ``loop_k2`` =
+       8 left a far residual of -0.5 to +0.1 dB in six runs (three seeds and
+       start phases, echo 6 and 12 dB below), against -35.6 dB with both gains
+       at 0 (12 dB below), with ``freq`` wandering up to 250 from 0. A receive
+       signal at -40 dBFS gave -0.2 dB against -20.1 dB. At 24 dB below with 2
+       and 7, ``freq`` stopped at -25 (3 Hz) because ``pe`` rounds to 0 once
+       ``z_re`` has collapsed, so the loop stays at that wrong rate. Rolls of
+       0.05 to 0.5 Hz and of -0.1 Hz locked, with -22 to -34 dB.
+     - high
+     - Open, since both remedies change the architecture. Either the far
+       canceller works on the analytic transmit signal, so that the rotation
+       has one sense at every roll, or the specification gives a host
+       procedure that keeps ``loop_k2`` at 0 until a roll has been measured.
+       No fixed pair of gains serves both cases. In the review model 3 and 8,
+       4 and 9, 4 and 10, and 5 and 10 acquired 7 Hz but lost a zero roll,
+       while 5 and 12, and 6 and 13 held a zero roll (-39.6 dB) but left
+       ``freq`` at 0 for 8 s at 7 Hz.
+       Resolved in the second pass by the detector's first term,
+       ``e * z_im``, which pulls ``phi`` back when a turn leaves the taps
+       behind, so ``freq`` no longer walks. Without a receive signal, 3 and 8
+       at 12 dB below held a zero roll at -41.4, -38.5 and -38.7 dB in three
+       seeds, against -42.1, -38.6 and -38.7 dB with both gains at 0, and
+       acquired 7 Hz in 3.0 to 3.5 s. 4 and 9 did the same (-38.4 to
+       -41.9 dB, 2.0 to 2.5 s). At 6 and 24 dB below, each pair that we ran
+       in three seeds stopped at ``freq`` 1 or 2 against a zero roll in at
+       least one of them (R19). With a receive signal at -40 dBFS the loop
+       still costs about 3 dB at a zero roll (3 and 8 at 12 dB below: -16.6
+       to -17.5 dB against -20.3 to -20.4 dB), with ``freq`` swinging by up
+       to 117 around 0.
+     - roll study cases at 0 Hz, with and without a receive signal, each
+       against the same case with both gains at 0 (to be added)
+   * - R15
+     - ``loop_k1`` = 0 with ``loop_k2`` not 0 is allowed, but it leaves a
+       loop with an integrator and no damping. With the half-frame delay of
+       the detector (the mean of the last two phase errors) the linear loop
+       has the characteristic equation
+       ``z**2 - (2 - K/2) z + (1 + K/2) = 0``, whose roots lie outside the
+       unit circle for every gain ``K`` above 0. In the review model at 7 Hz,
+       12 dB below, 0 and 8 gave ``freq`` swings of up to 400 around 57 and a
+       far residual of -0.6 dB.
+     - medium
+     - ``loop_k1`` = 0 stops the whole loop, which the register table then
+       states, or the specification states that ``loop_k2`` must be 0
+       whenever ``loop_k1`` is 0.
+       Resolved in the second pass. *Echo finishing* makes the frequency
+       term 0 while ``loop_k1`` is 0, and in the review model 0 and 8 ran bit
+       for bit as both gains at 0. The call-state table still reads "0 stops
+       the term", which that rule completes.
+     - reference model and bench case with ``loop_k1`` = 0 and ``loop_k2`` =
+       8, checked against the rule chosen
+   * - R16
+     - The roll figures (7 Hz acquired within a second at 6 to 12 dB below
+       the transmit signal) cannot be reproduced from the specification, since
+       it does not give the step shifts, the echo path and its place in the
+       far window, the near echo or the receive level, and they decide the
+       result. In the review model the half-second mean of ``freq`` reached 57
+       within 0.5 to 1 s, but the bound of 4 was first held from 3.0 s at
+       12 dB below and not within 4 s at 6 dB below (``near_shift`` 3,
+       ``far_shift`` 4). With a receive signal at -40 dBFS, 3 and 8 let
+       ``freq`` swing up to 57 away from the roll for 5 s, so the bound was
+       never held, while 6 and 13 after acquisition held it within 1. The
+       far residual was about -18 dB with either pair, set by the tap steps.
+     - medium
+     - The roll study lists its conditions (signal, echo path and position,
+       near echo, step shifts, receive level and seeds), adds a case with a
+       receive signal, and the specification says how the host sets the
+       gains from the far echo level and raises them after acquisition.
+       Partly resolved in the second pass. The specification no longer
+       quotes acquisition figures. It defines the acquisition time and the
+       far residual and leaves the settings by level to the roll study,
+       which this review did not read. It still does not say how the host
+       raises the gains after acquisition. With a receive signal at
+       -40 dBFS no pair from 1 and 6 to 6 and 12 held the bound of 4 at 7,
+       -7 or 1 Hz within 10 s at any level, and the best swung by 12 to 56
+       around a 7 Hz roll. Raising the gains 2 s into the call held it at
+       6 dB below (5 and 11, then 8 and 14, from 2.0 s) and at 12 dB below
+       (3 and 8, then 6 and 13, from 2.5 s), but not at 24 dB below (1 and
+       7, then 3 and 10 or 4 and 10, swings of up to 14).
+     - roll study with the listed conditions (*Reference model*, Roll study)
+   * - R17
+     - The sign of a roll is not defined, so a testbench cannot tell whether
+       ``freq`` should reach +57 or -57 for its 7 Hz echo. The review model
+       locked to +57 when the echo's positive frequencies were shifted up by
+       7 Hz, and to -57 when they were shifted down.
+     - low
+     - The specification states that an echo shifted up by ``f`` Hz is
+       followed with ``freq`` = ``f * 65536 / 8000``.
+       Resolved in the second pass. *Phase-roll loop* now gives the sense.
+       No run of the review model locked to the opposite sign. The mean of
+       ``freq`` over the last second was 54 to 58 for 7 Hz, -56 to -58 for
+       -7 Hz and 6 to 9 for 1 Hz in every run that locked, and a start
+       forced to ``freq`` = -57 against a 7 Hz echo still ended at 57.
+     - roll study at 7 Hz and -7 Hz with the echo generator's sense stated
+   * - R18
+     - The host fields of words 0 and 1 are not reset, and activation keeps
+       them, but nothing says that they must be written before a call's first
+       enable. A call enabled after power-up then runs with whatever the
+       memory held, for example ``loop_k1`` = 0 with ``loop_k2`` not 0
+       (R15), or loop gains far above the level's (at -9 dBFS transmit the
+       -21 dBFS gains of 3 and 8 saturated ``pe`` in 27% of frames and
+       cancelled nothing).
+     - low
+     - *Laoag-DP interface* states that the host fields are undefined until
+       written and that the host writes words 0 and 1 of a call before
+       enabling it.
+       Resolved in the second pass. *Laoag-DP interface* (call enables) now
+       states that the memory holds no defined value at power-up and that
+       the host writes words 0 and 1 of a call before its first enable.
+     - bench run from random memory contents, in which the bench writes the
+       host fields before each enable
+   * - R19
+     - The frequency term moves ``freq`` only when ``pe`` reaches
+       ``2**(loop_k2 - 1)`` in size. Once the phase term holds the loop, a
+       small error in ``freq`` is carried by a standing phase error whose
+       ``pe`` stays below that, so ``freq`` stops at the wrong rate. In the
+       review model without a receive signal, 4 and 10 at 12 dB below left
+       ``freq`` at 1 (0.12 Hz) against a zero roll in all three seeds, with
+       -33.3 to -33.7 dB against -38.6 to -42.1 dB with both gains at 0. At
+       24 dB below, each pair that acquired 7 Hz (1 and 6, 1 and 7, 2 and 7)
+       stopped at 1 or 2 in at least one of three seeds, with as little as
+       -27.5 dB against -36.2 dB. Against a 7 Hz roll at 24 dB below, 2 and
+       8 and 3 and 8 stopped ``freq`` at 8 or 9 and cancelled nothing
+       (0.1 dB).
+     - medium
+     - Open, since it adds call state. ``freq`` needs fraction bits, so that
+       a small ``pe`` still moves it. In the review model, ``freq`` with 7
+       more fraction bits (updated by ``rnd(pe * 2**7, loop_k2)``, with
+       ``phi`` advanced by it rounded to an integer) removed every stall
+       listed here. A zero roll then gave -41.2 to -41.7 dB at 12 dB below
+       and -35.4 to -36.4 dB at 24 dB below (-36.2 to -38.8 dB with both
+       gains at 0), and 2 and 8, 3 and 8, and 3 and 9 acquired 7 Hz at
+       24 dB below within 1.5 s. The call-state map has 7 spare bits.
+     - roll study cases at 0 Hz at 6, 12 and 24 dB below without a receive
+       signal, over three seeds, each requiring ``freq`` to end at 0 (to be
+       added)
+   * - R20
+     - ``rnd`` rounds half up, so on a ``pe`` that is mostly noise the
+       frequency term still moves ``freq`` by ``2**-(loop_k2 + 1)`` a frame
+       on average, about 60 a second at ``loop_k2`` = 6. Without a far echo
+       nothing holds it. In the review model with a receive signal at
+       -40 dBFS and no far echo, 1 and 6 took ``freq`` to about -280
+       (-34 Hz) within 7 s, and 1 and 7 to about -100 in 10 s, while 3 and 8
+       kept it within 3 of 0. When a 7 Hz far echo at 24 dB below started
+       at 6 s, the half-second mean of ``freq`` with 1 and 6 came back
+       within 4 of 57 only 3.5 s later, against 0.5 s from a call start.
+     - low
+     - Open. The frequency term is rounded without bias. With the fraction
+       bits of R19 the update is exact up to ``loop_k2`` = 7, and in the
+       review model 1 and 6 then came back within 1 s of the echo's start.
+       Without a far echo ``freq`` still wandered by up to about 100 but did
+       not drift. A limit on ``freq`` at 82 (10 Hz) alone also gave a return
+       within 1 s.
+     - roll study case without a far echo and with a receive signal, at the
+       gains for 24 dB below, with a 7 Hz far echo starting in mid-run (to
+       be added)
+   * - R21
+     - The far residual is the power of ``e`` against the far echo, and
+       ``e`` contains the receive signal. With a receive signal at -40 dBFS
+       and the far echo 24 dB below a -21 dBFS transmit signal, 1 and 7
+       against a 7 Hz roll read +5.1 dB, against +6.3 dB with both gains at
+       0, while the echo left in ``e`` fell from +0.7 to -7.2 dB.
+     - low
+     - Open. The roll study takes the figure on ``e`` less the receive
+       signal that it generated, or states that the figure holds only
+       without a receive signal.
+     - roll study (*Reference model*, Roll study)
+
+Phase-roll loop review
+----------------------
+
+The phase-roll loop was reviewed from the requirements and the specification
+alone, by hand and with a review model written from the specification's
+arithmetic. The model runs the near and far jobs, echo finishing and the loop
+bit for bit as specified, on band-limited noise (300 to 3,400 Hz) at
+-21 dBFS, a near echo 10 dB below it, and a far echo through a 10-tap path
+that starts 10 samples inside the far window, shifted in frequency by the
+roll. The step shifts are 3 (near) and 4 (far). It is not the reference
+model, and its transmit signal is not G.711 coded.
+
+This is the second pass. The first found R14 to R18 with ``d * q`` as the
+whole detector. Since then the detector has gained ``e * z_im``, ``loop_k1``
+= 0 stops the frequency term as well, the sense of a roll is stated, and the
+host writes words 0 and 1 before a call's first enable. We ran 10 s cases at
+7, -7, 1 and 0 Hz with the far echo 6, 12 and 24 dB below the transmit
+signal, without and with a receive signal at -40 dBFS, for ``loop_k1`` from
+1 to 6 with ``loop_k2`` five and six above, each against the same case with
+both gains at 0. The 7 Hz and 0 Hz cases were repeated with two more seeds
+and start phases for three or four of the pairs that acquired at each
+level. With a receive signal the far
+residual is taken on ``e`` less the receive signal (R21).
+
+The table gives the first seed at one pair for each level. No roll other
+than 0 Hz held the acquisition bound with a receive signal (R16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roll
+     - Far echo
+     - Gains
+     - Acquired
+     - ``freq`` at end
+     - Residual
+     - Gains at 0
+     - Residual, receive signal
+     - Gains at 0, receive signal
+   * - 7 Hz
+     - -6 dB
+     - 6, 12
+     - 2.0 s
+     - 57
+     - -35.3 dB
+     - 0.1 dB
+     - -24.3 dB
+     - 0.1 dB
+   * - 7 Hz
+     - -12 dB
+     - 3, 8
+     - 3.5 s
+     - 57
+     - -35.2 dB
+     - 0.1 dB
+     - -17.7 dB
+     - 0.1 dB
+   * - 7 Hz
+     - -24 dB
+     - 1, 6
+     - 2.0 s
+     - 57
+     - -33.2 dB
+     - 0.1 dB
+     - -6.4 dB
+     - 0.7 dB
+   * - -7 Hz
+     - -6 dB
+     - 6, 12
+     - 2.0 s
+     - -58
+     - -35.2 dB
+     - 0.1 dB
+     - -24.3 dB
+     - 0.1 dB
+   * - -7 Hz
+     - -12 dB
+     - 3, 8
+     - 2.5 s
+     - -58
+     - -35.4 dB
+     - 0.1 dB
+     - -17.1 dB
+     - 0.1 dB
+   * - -7 Hz
+     - -24 dB
+     - 1, 6
+     - 2.0 s
+     - -57
+     - -34.3 dB
+     - 0.1 dB
+     - -6.4 dB
+     - 0.7 dB
+   * - 1 Hz
+     - -6 dB
+     - 6, 12
+     - 1.5 s
+     - 8
+     - -35.7 dB
+     - -0.6 dB
+     - -24.3 dB
+     - -0.5 dB
+   * - 1 Hz
+     - -12 dB
+     - 3, 8
+     - 3.0 s
+     - 7
+     - -35.5 dB
+     - -0.6 dB
+     - -17.5 dB
+     - -0.5 dB
+   * - 1 Hz
+     - -24 dB
+     - 1, 6
+     - 1.5 s
+     - 8
+     - -34.0 dB
+     - -0.6 dB
+     - -6.5 dB
+     - 0.2 dB
+   * - 0 Hz
+     - -6 dB
+     - 6, 12
+     - 1.0 s
+     - 0
+     - -42.3 dB
+     - -42.3 dB
+     - -23.7 dB
+     - -26.2 dB
+   * - 0 Hz
+     - -12 dB
+     - 3, 8
+     - 1.5 s
+     - 0
+     - -41.4 dB
+     - -42.1 dB
+     - -17.3 dB
+     - -20.3 dB
+   * - 0 Hz
+     - -24 dB
+     - 1, 6
+     - 1.5 s
+     - 0
+     - -36.1 dB
+     - -38.8 dB
+     - -6.0 dB
+     - -8.3 dB
+
+These cases were worked without finding a new fault:
+
+- Call start. ``phi``, ``freq`` and the imaginary taps are 0, so ``z_im`` and
+  ``e * z_im`` are 0 whatever the line signal, and ``d * q`` is 0 until the
+  far taps grow. In every run ``d * q`` moved ``phi`` first and
+  ``e * z_im`` stayed 0 until ``phi`` had moved.
+- The detector. ``e * z_im`` is half the slope of ``e**2`` against ``phi``
+  with the taps held, so subtracting it steps down the slope.
+  ``z_prev - z_re`` is ``2 sin(w / 2)`` times the Hilbert transform at the
+  midpoint, and ``d`` adds ``cos(w / 2)``, so ``d * q`` weights each
+  component by ``sin(w)``, which is positive over the band.
+- Gains of 0. Both gains at 0 keep ``phi``, ``freq`` and the imaginary taps
+  at 0, and 0 and 8 ran bit for bit the same. ``loop_k2`` = 0 alone held a
+  zero roll (-41.2 to -42.1 dB against -42.1 dB at 12 dB below) and did not
+  follow 7 Hz, except at ``loop_k1`` = 1, which left -23.5 dB by phase steps
+  alone.
+- Saturation and level. ``pe`` saturates at 16 bits and keeps its sign, and a
+  wrap of ``phi`` or ``freq`` is the same rotation. At -9 dBFS transmit with
+  the far echo 6 dB below, 3 and 8 saturated ``pe`` in 43% of frames and
+  left -2.7 dB, while 7 and 12 locked 7 Hz at -34.3 dB and held a zero roll
+  at -40.0 dB (-41.4 dB with both gains at 0). At -6 dBFS the step shifts
+  of 3 and 4 let the cancellers diverge with the loop off, so that case was
+  run with 5 and 6, and 7 and 12 and 8 and 13 locked 7 Hz at -33.5 and
+  -33.8 dB with ``pe`` saturated in under 2% of frames. This follows the
+  square law that the specification states.
+- A call reused. Activation clears ``phi``, ``freq``, ``e_prev``,
+  ``z_prev``, the far errors, ``x_spill`` and ``hist_count``, and the first
+  frame's jobs take every tap as 0 with update errors of 0, so a reused call
+  starts from the state of a new one. This was worked by hand.
+- Skipped frames, one every half second and a run of 8, changed neither
+  acquisition nor residual at 7 and 0 Hz (7 Hz at 12 dB below: -35.3 and
+  -35.2 dB against -35.2 dB).
+- No transmit signal. ``z_re``, ``z_im`` and ``q`` are 0, so ``pe`` is 0 and
+  ``freq`` holds. A 2 s transmit gap after lock at 7 Hz left ``freq`` at 57
+  through the gap, and after a swing of up to 174 in the next half second it
+  held 57 again (-34.3 dB at the end).
+- No far echo without a receive signal. ``freq`` stopped within 3 of 0. With
+  a receive signal see R20.
+- Other rolls. Rolls of 0.25, 0.5, -0.5 and -1 Hz at 12 and 24 dB below in
+  three seeds, and ramps from 0 to 7 Hz and to -7 Hz over 5 s, all locked
+  to the right sign.
+- The call-state map comes to 505 bits with no overlap, and the window masks
+  word 0 bits 63:40 and word 1 bits 63:32.
+
+We note one weakness without a failing case. The mirror solution, with
+``phi`` turning the other way and the imaginary taps negated, gives the same
+``z_re``. ``e * z_im`` cannot tell it from the true lock and ``d * q``
+opposes it, so it is now a weak but stable lock. A state flipped into it
+after 5 s stayed there to the end in every 7 Hz case (``freq`` at -57,
+-27.7 to -30.5 dB without a receive signal). No run from a call start
+reached it.
+
+The phase resolution was derived, not simulated. ``sin16`` uses the top 8
+bits of ``phi``, so the rotation error is spread over 1.4 degrees. Once the
+taps absorb its mean, this puts a floor of about -43 dB under the far
+residual.

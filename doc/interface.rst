@@ -297,7 +297,10 @@ Call enables
 A call whose enable bit goes from 0 to 1 by a write to ``CALL_EN_LO`` or
 ``CALL_EN_HI`` is activated at the end of the current frame, or at once if the core is idle, and is active from
 the next frame start. Activation clears its state (*Laoag-DP design
-specification*, start values). A call disabled by a write is left out of the
+specification*, start values) but not its host fields, which neither reset
+nor activation sets. The memory holds no defined value at power-up, so the
+host must write words 0 and 1 of a call through the window before its first
+enable. A call disabled by a write is left out of the
 next frame's job list. A call disabled and enabled again before a frame start
 is activated again.
 

@@ -298,7 +298,7 @@ is written only by its owner.
    * - 0
      - 20:17, 24:21
      - ``loop_k1``, ``loop_k2``: phase and frequency gain of the phase-roll loop
-       as a right shift, 0 stops the term
+       as a right shift, 0 stops the term (``loop_k1`` at 0 stops both)
      - host
    * - 0
      - 28:25, 32:29
@@ -330,6 +330,10 @@ is written only by its owner.
      - ``t2_count`` (T/2 samples since activation, saturating at 63),
        ``sym_parity``
      - eq stage (tail)
+   * - 1
+     - 63:55
+     - ``hist_count``: frames since activation, saturating at 511
+     - eq stage (tail)
    * - 2
      - 15:0
      - ``rx``: the newest received sample
@@ -347,9 +351,9 @@ is written only by its owner.
      - ``x_spill``: the far job's oldest filter sample
      - far job
    * - 3
-     - 59:48
-     - ``np_b3``
-     - eq stage
+     - 63:48
+     - ``z_prev``: the last far echo estimate ``z_re``
+     - echo stage
    * - 4
      - 16:0
      - ``tpos``: next T/2 instant after the previous sample, 1.16 format
@@ -359,9 +363,9 @@ is written only by its owner.
      - ``bprev_re``, ``bprev_im``: previous baseband sample
      - eq stage (tail)
    * - 4
-     - 57:49
-     - ``hist_count``: frames since activation, saturating at 511
-     - eq stage (tail)
+     - 60:49
+     - ``np_b3``
+     - eq stage
    * - 5
      - 31:0, 63:32
      - ``spill0``, ``spill1``: the two most recently evicted T/2 samples
@@ -381,7 +385,7 @@ is written only by its owner.
        noise estimates, 10 bits
      - eq stage
 
-Unlisted bits read as 0. The fields come to 489 bits, within the 512 that a
+Unlisted bits read as 0. The fields come to 505 bits, within the 512 that a
 call owns. The SPI window writes only the host fields of words 0 and 1.
 
 Frame control
@@ -501,19 +505,76 @@ Echo finishing
   ``z_im = sat16((y_far_re * s + y_far_im * c + 2**14) >>> 15)``.
 - ``e = sat16(rx - y_near - z_re)``.
 - ``far_err_re = sat16(mulq(e, c))``, ``far_err_im = sat16(mulq(-e, s))``.
-- ``pe = sat16(mulq(e, z_im))``.
-- ``freq = wrap16(freq - (pe >>> loop_k2))``, then
-  ``phi = wrap16(phi + freq - (pe >>> loop_k1))``, where a shift of 0 gives a
-  term of 0.
-- ``e_prev = e``.
+- ``d = (e + e_prev) >>> 1``, ``q = sat16(z_prev - z_re)`` and
+  ``pe = sat16((e * z_im + d * q + 2**8) >>> 9)``.
+- ``freq = wrap16(freq - rnd(pe, loop_k2))``, then
+  ``phi = wrap16(phi + freq - rnd(pe, loop_k1))``, where
+  ``rnd(v, k) = (v + 2**(k - 1)) >>> k`` for ``k`` from 1 to 15 and
+  ``rnd(v, 0) = 0``. While ``loop_k1`` is 0 the frequency term is 0 as well,
+  whatever ``loop_k2`` holds.
+- ``e_prev = e``, ``z_prev = z_re``.
 
-This loop does not start. A call begins with ``phi``, ``freq`` and every
-``w_im`` at 0, so ``s``, ``far_err_im``, ``y_far_im``, ``z_im`` and ``pe`` stay
-at 0 whatever the line signal, and the far canceller works with real taps
-alone. The mutant run found it (survivors in the loop, *Top-level testbench*,
-Mutants) and the reference model agrees on every case. The loop needs a
-quadrature reference for the far echo. This is an open defect of the
-specification, and the RTL, model and cases follow it as written.
+Phase-roll loop
+~~~~~~~~~~~~~~~
+
+A far echo that crosses an analog carrier link comes back shifted in frequency
+by the link's carrier error, so its phase rolls against the transmit signal.
+The far canceller's complex output is rotated by ``phi``, which the loop
+advances by ``freq`` each frame. With the rotation following the roll, the
+taps see a fixed echo path and need not chase it.
+
+The detector has two terms. The first, ``e * z_im``, is the slope of the
+squared residual against ``phi``: ``z_im`` is the rate at which ``z_re`` turns
+with ``phi``. The second, ``d * q``, correlates the residual with the
+quadrature of the far echo estimate in time. For an estimate component at
+angular frequency ``w`` (radians a sample), ``z_prev - z_re`` is its Hilbert
+transform at the midpoint of the last two frames, scaled by
+``2 sin(w / 2)``, and ``d`` is the residual at the same midpoint. Both terms
+have the sign that turns ``phi`` towards the echo.
+
+Each term covers a case that the other cannot. The transmit signal is real, so
+the taps can only follow a roll once the imaginary taps hold the quadrature of
+the echo path, and they learn it only while ``phi`` moves.
+
+- At a call's start ``phi``, ``freq`` and every imaginary tap are 0. Then ``s``
+  is 0, ``far_err_im`` and the imaginary taps stay 0 and ``z_im`` is 0, so the
+  first term alone is a fixed point whatever the line signal. The second term
+  reads only ``z_re`` and starts the loop.
+- Without a roll, a turning ``phi`` changes the canceller's effective real taps
+  but shifts nothing in frequency, and the second term has no mean to pull
+  ``freq`` back. The first term sees the taps lag behind the turn and does.
+
+The loop's terms are rounded because a floor shift of a ``pe`` that is mostly
+noise adds half an LSB to ``freq`` in every frame on average. With
+``loop_k1`` at 0 and ``loop_k2`` not 0 the loop has no damping and is unstable,
+so that setting stops the frequency term too.
+
+A far echo shifted up in frequency by ``f`` Hz makes ``freq`` settle at
+``f * 65536 / 8000``, and one shifted down at the negative of that.
+
+We design for rolls up to 7 Hz of either sign. The requirements give no rate.
+Carrier links leave a few hertz at most, and 7 Hz keeps a margin above that,
+while the loop's own range is far wider. ``freq`` counts in steps of
+8,000 / 65,536 = 0.122 Hz, so 7 Hz is ``freq`` = 57. A low roll of 1 Hz is
+judged as well, since the real taps alone follow it only in part.
+
+The loop gain grows with the square of the far echo level, because ``pe`` is a
+product of two signals. ``loop_k1`` sets the phase gain and ``loop_k2`` the
+frequency gain, each as a right shift from 1 to 15, and 0 stops its term. A
+damped loop takes ``loop_k2`` five or six above ``loop_k1``, and a far echo
+that is 12 dB weaker wants ``loop_k1`` about one step smaller. The settings
+that the reference model's roll study found to acquire every stated roll and
+to hold an echo without a roll are given there, by far echo level.
+
+The loop is judged by two figures over a run of seconds at a fixed roll:
+
+- the acquisition time, the first half-second window after which ``freq``
+  stays within 4 (0.5 Hz) of the roll, and
+- the far residual, the power of ``e`` against the power of the far echo in
+  the last second, against the same case with both loop gains at 0.
+
+The reference model's roll study prints both for rolls of 7 Hz, -7 Hz, 1 Hz
+and 0 Hz (*Reference model*, Roll study).
 
 Equalizer front end (frame tail)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
