@@ -103,6 +103,15 @@ include $(PROJECT_DIR)/flow/backend.mk
 include $(PROJECT_DIR)/flow/gds.mk
 include $(PROJECT_DIR)/flow/views.mk
 
+# ROLL STUDY
+# The phase-roll loop over seconds of frames in the reference model; too slow for CI.
+ROLL_STUDY_DIR = $(PROJECT_DIR)/build/roll_study
+.PHONY: roll-study
+roll-study:
+	@mkdir -p $(ROLL_STUDY_DIR)
+	cd $(PROJECT_DIR) && python3 model/roll_study.py --seeds 1 2 3 --jobs 3 > $(ROLL_STUDY_DIR)/roll_study.txt
+	@cat $(ROLL_STUDY_DIR)/roll_study.txt
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \

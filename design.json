@@ -45,7 +45,8 @@
       "+test=eq_single",
       "+test=bulk480",
       "+test=reuse",
-      "+test=lanes_any"
+      "+test=lanes_any",
+      "+test=roll"
     ]
   },
   "spec": "doc/plan.rst",

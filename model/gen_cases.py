@@ -258,6 +258,7 @@ def run_case(case):
     check_values = []
     pcm = []
     states = {}
+    finishes = {}
     for frame in range(case.frames):
         events = [(address, data) for when, address, data in case.events if when == frame]
         for address, data in events:
@@ -296,10 +297,13 @@ def run_case(case):
                               if c.active and c.phase == model.PHASE_OLDER},
                              {n: model.get_field(c.words, "t2_count")
                               for n, c in enumerate(chip.calls) if c.active}))
+        for number in case.lines:
+            chip.calls[number].echo = None
         records += chip.run_frame(frame)
         for number in case.lines:
             states.setdefault(number, []).append(list(chip.calls[number].words))
-    return chip, records, logs, check_values, pcm, states
+            finishes.setdefault(number, []).append(chip.calls[number].echo)
+    return chip, records, logs, check_values, pcm, states, finishes
 
 
 # TIMING CHECKS
@@ -434,8 +438,25 @@ def write_hex(path, words, digits, comments=None):
     path.write_text("".join(line + "\n" for line in lines))
 
 
+def detector_counts(states, finishes):
+    # frames per call in which the case shows a corner of the phase-roll detector
+    counts = dict(saturated={}, opposite={}, held={})
+    for call, series in finishes.items():
+        for words, echo in zip(states[call], series):
+            if echo is None:
+                continue
+            shown = dict(saturated=echo.pe in (-32768, 32767),
+                         opposite=echo.e * echo.z_im * echo.d * echo.q < 0,
+                         held=not model.get_field(words, "loop_k1")
+                         and model.rnd(echo.pe, model.get_field(words, "loop_k2")) != 0)
+            for name, value in shown.items():
+                if value:
+                    counts[name][call] = counts[name].get(call, 0) + 1
+    return counts
+
+
 def write_case(case, out):
-    chip, records, logs, check_values, pcm, states = run_case(case)
+    chip, records, logs, check_values, pcm, states, finishes = run_case(case)
     half, cycles, hard, soft, checks = choose_clock(case, logs, check_values)
     for frame, call, word, value in checks:
         if word == 5 and model.get_field(states[call][frame - 1], "t2_count") < 34:
@@ -470,6 +491,13 @@ def write_case(case, out):
                         sim_cycles=round(sim_cycles), warnings=soft,
                         residual=[(f, model.unpack_word(2, v)["e_prev"])
                                   for f, c, w, v in checks if w == 2],
+                        loop={call: [(model.get_field(words, "phi"),
+                                      model.get_field(words, "freq")) for words in series]
+                              for call, series in states.items()},
+                        loop_checks=[(c, model.unpack_word(2, v)["phi"],
+                                      model.unpack_word(2, v)["freq"])
+                                     for f, c, w, v in checks if w == 2],
+                        detector=detector_counts(states, finishes),
                         lane0_spills=spill_halves(logs, 2),
                         t2_max=max(model.get_field(words, "t2_count")
                                    for series in states.values() for words in series))
@@ -695,7 +723,42 @@ def lanes_any():
     return case
 
 
-CASES = (workload, eq_single, eq_neighbours, bulk480, window, reuse, lanes_any)
+def roll():
+    # Strong far echoes with fast rolls and hot loop gains, so that phi and freq move from the
+    # first frames on. Word 2 of each call is read while they move.
+    rng = random.Random(808)
+    case = Case("roll", frames=64, seed=8)
+    calls = {26: dict(law=model.MU_LAW, offset=30.0, gains=dict(loop_k1=1, loop_k2=3)),
+             41: dict(law=model.A_LAW, offset=-22.0, gains=dict(loop_k1=2, loop_k2=1))}
+
+    # Call 57 has loop_k1 = 0 under a loop_k2 that would move freq in most frames, and call 60 a
+    # far echo loud enough to saturate pe.
+    calls[57] = dict(law=model.MU_LAW, offset=30.0, gains=dict(loop_k1=0, loop_k2=1),
+                     transmit=-6, far_gain=0.9)
+    calls[60] = dict(law=model.A_LAW, offset=-15.0, gains=dict(loop_k1=1, loop_k2=2),
+                     transmit=-6, far_gain=1.0)
+
+    for index, (call, choice) in enumerate(calls.items()):
+        case.lines[call] = Line(law=choice["law"], transmit_dbm0=choice.get("transmit", -9),
+                                far_end_dbm0=-18, near_echo=near_echo(rng, 10, 15),
+                                far_delay=4 + 3 * index, far_gain=choice.get("far_gain", 0.5),
+                                far_taps=far_taps(rng), far_offset_hz=choice["offset"])
+        case.window_write(case.config, call, 0,
+                          word0(bulk_delay=1 + 2 * index, near_shift=4, far_shift=1,
+                                eq_shift=1, np_shift=3, slicer_shift=10, slicer_levels=3,
+                                **choice["gains"]))
+        case.window_write(case.config, call, 1, word1())
+    case.config += law_words({call: choice["law"] for call, choice in calls.items()})
+    case.config += enable_words(calls)
+    for frame in range(4, 64, 3):
+        case.checks.append((frame, 26 if frame % 2 else 41, 2))
+    for frame in range(5, 64, 6):
+        case.checks.append((frame, 57 if frame % 4 == 1 else 60, 2))
+    case.checks += [(14, 26, 3), (38, 41, 3), (62, 26, 3)]
+    return case
+
+
+CASES = (workload, eq_single, eq_neighbours, bulk480, window, reuse, lanes_any, roll)
 
 
 def main():
@@ -719,6 +782,31 @@ def main():
         if summary["lane0_spills"]:
             print(f"  {summary['lane0_spills']} older halves with both spills in use open a "
                   f"round at LANES 2")
+        moving = [(call, values) for call, values in summary["loop"].items()
+                  if any(freq for _, freq in values)]
+        if moving:
+            spans = []
+            for call, values in moving:
+                phis = [phi for phi, _ in values]
+                freqs = [freq for _, freq in values]
+                spans.append(f"call {call} phi {min(phis)} to {max(phis)}, "
+                             f"freq {min(freqs)} to {max(freqs)}")
+            read = summary["loop_checks"]
+            print(f"  loop moves in {len(moving)} of {len(summary['loop'])} calls; "
+                  + "; ".join(spans[:3]) + ("; ..." if len(spans) > 3 else ""))
+            if read:
+                print(f"  word 2 reads: {len(read)}, {len({(p, f) for _, p, f in read})} "
+                      f"distinct (phi, freq), {sum(1 for _, p, f in read if f)} with freq not 0")
+        corners = []
+        for name, text in (("saturated", "pe saturates"),
+                           ("opposite", "e * z_im and d * q differ in sign"),
+                           ("held", "loop_k1 = 0 holds freq against loop_k2")):
+            counts = summary["detector"][name]
+            if counts:
+                corners.append(f"{text} in {sum(counts.values())} frames (calls "
+                               f"{', '.join(str(call) for call in sorted(counts))})")
+        if corners:
+            print("  " + "; ".join(corners))
         for text in summary["warnings"]:
             print(f"  timing margin: {text}")
         residual = summary["residual"]

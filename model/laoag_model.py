@@ -35,9 +35,9 @@ def mulq(a, b):
     return (a * b + (1 << 14)) >> 15
 
 
-def shift_term(value, shift):
+def rnd(value, shift):
     # A shift of 0 turns the term off instead of passing it at full weight.
-    return value >> shift if shift else 0
+    return (value + (1 << (shift - 1))) >> shift if shift else 0
 
 
 # SINE TABLE
@@ -87,8 +87,12 @@ def alaw_expand(code):
     return t if v & 0x80 else -t
 
 
+EXPANDED = {MU_LAW: [mulaw_expand(code) for code in range(256)],
+            A_LAW: [alaw_expand(code) for code in range(256)]}
+
+
 def expand(code, law):
-    return alaw_expand(code) if law == A_LAW else mulaw_expand(code)
+    return EXPANDED[A_LAW if law == A_LAW else MU_LAW][code & 0xFF]
 
 
 def mulaw_compress(sample):
@@ -139,6 +143,7 @@ FIELDS = {
     "theta": (1, 32, 16, False),
     "t2_count": (1, 48, 6, False),
     "sym_parity": (1, 54, 1, False),
+    "hist_count": (1, 55, 9, False),
     "rx": (2, 0, 16, True),
     "e_prev": (2, 16, 16, True),
     "phi": (2, 32, 16, True),
@@ -146,11 +151,11 @@ FIELDS = {
     "far_err_re": (3, 0, 16, True),
     "far_err_im": (3, 16, 16, True),
     "x_spill": (3, 32, 16, True),
-    "np_b3": (3, 48, 12, True),
+    "z_prev": (3, 48, 16, True),
     "tpos": (4, 0, 17, False),
     "bprev_re": (4, 17, 16, True),
     "bprev_im": (4, 33, 16, True),
-    "hist_count": (4, 49, 9, False),
+    "np_b3": (4, 49, 12, True),
     "spill0_re": (5, 0, 16, True),
     "spill0_im": (5, 16, 16, True),
     "spill1_re": (5, 32, 16, True),
@@ -268,12 +273,15 @@ class EchoResult:
     e: int
     far_err_re: int
     far_err_im: int
+    d: int
+    q: int
     pe: int
     phi: int
     freq: int
 
 
-def echo_finish(acc_near, acc_far_re, acc_far_im, rx, phi, freq, loop_k1, loop_k2):
+def echo_finish(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq, loop_k1,
+                loop_k2):
     y_near = sat16((acc_near + (1 << 22)) >> 23)
     y_far_re = sat16((acc_far_re + (1 << 22)) >> 23)
     y_far_im = sat16((acc_far_im + (1 << 22)) >> 23)
@@ -284,10 +292,16 @@ def echo_finish(acc_near, acc_far_re, acc_far_im, rx, phi, freq, loop_k1, loop_k
     e = sat16(rx - y_near - z_re)
     far_err_re = sat16(mulq(e, c))
     far_err_im = sat16(mulq(-e, s))
-    pe = sat16(mulq(e, z_im))
-    freq = wrap16(freq - shift_term(pe, loop_k2))
-    phi = wrap16(phi + freq - shift_term(pe, loop_k1))
-    return EchoResult(y_near, y_far_re, y_far_im, z_re, z_im, e, far_err_re, far_err_im,
+
+    # phase-roll loop
+    d = (e + e_prev) >> 1
+    q = sat16(z_prev - z_re)
+    pe = sat16((e * z_im + d * q + (1 << 8)) >> 9)
+    # Without a phase term the frequency term would run undamped, so loop_k1 = 0 stops both.
+    freq_shift = loop_k2 if loop_k1 else 0
+    freq = wrap16(freq - rnd(pe, freq_shift))
+    phi = wrap16(phi + freq - rnd(pe, loop_k1))
+    return EchoResult(y_near, y_far_re, y_far_im, z_re, z_im, e, far_err_re, far_err_im, d, q,
                       pe, phi, freq)
 
 
@@ -482,6 +496,7 @@ class Call:
     fresh_echo: bool = False
     fresh_eq: bool = False
     phase: int = PHASE_IDLE
+    echo: EchoResult = None           # the last finishing, kept for the case generator
 
 
 @dataclass
@@ -615,14 +630,17 @@ class Chip:
             get_field(words, "far_shift"))
         set_field(words, "x_spill", x_spill)
 
-        echo = echo_finish(acc_near, acc_re, acc_im, get_field(words, "rx"),
-                           get_field(words, "phi"), get_field(words, "freq"),
-                           get_field(words, "loop_k1"), get_field(words, "loop_k2"))
+        echo = echo_finish(acc_near, acc_re, acc_im, get_field(words, "rx"), e_prev,
+                           get_field(words, "z_prev"), get_field(words, "phi"),
+                           get_field(words, "freq"), get_field(words, "loop_k1"),
+                           get_field(words, "loop_k2"))
         set_field(words, "e_prev", echo.e)
+        set_field(words, "z_prev", echo.z_re)
         set_field(words, "phi", echo.phi)
         set_field(words, "freq", echo.freq)
         set_field(words, "far_err_re", echo.far_err_re)
         set_field(words, "far_err_im", echo.far_err_im)
+        call.echo = echo
 
     def eq_job(self, number):
         call = self.calls[number]

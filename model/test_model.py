@@ -1,11 +1,14 @@
+import dataclasses
 import math
 import random
+from concurrent.futures import ProcessPoolExecutor
 from fractions import Fraction
 
 import pytest
 
 import gen_cases
 import laoag_model as model
+import roll_study
 
 
 # G.711
@@ -80,15 +83,22 @@ def test_saturation_helpers():
     assert model.sat32(1 << 31) == (1 << 31) - 1 and model.sat32(-(1 << 31) - 1) == -(1 << 31)
     assert model.mulq(-32768, -32768) == 32768
     assert model.mulq(-1, 1) == 0 and model.mulq(-1, 16384) == 0 and model.mulq(-1, 16385) == -1
-    assert model.shift_term(-1, 0) == 0 and model.shift_term(-1, 15) == -1
+
+
+def test_rounded_loop_terms():
+    cases = [((5, 1), 3), ((-5, 1), -2), ((6, 2), 2), ((-6, 2), -1), ((-2, 2), 0), ((-3, 2), -1),
+             ((16383, 15), 0), ((16384, 15), 1), ((-16384, 15), 0), ((-16385, 15), -1),
+             ((32767, 15), 1), ((-32768, 15), -1), ((-1, 0), 0), ((12345, 0), 0)]
+    for (value, shift), expected in cases:
+        assert model.rnd(value, shift) == expected, (value, shift)
 
 
 def test_echo_finish_corners():
     big = 40000 << 23
-    low = model.echo_finish(big, 0, 0, -32768, 0, 0, 1, 1)
+    low = model.echo_finish(big, 0, 0, -32768, 0, 0, 0, 0, 1, 1)
     assert low.y_near == 32767 and low.e == -32768
     assert low.far_err_re == model.sat16(model.mulq(-32768, 32767)) and low.far_err_im == 0
-    high = model.echo_finish(-big, big, -big, 32767, 0x6000, 32767, 1, 1)
+    high = model.echo_finish(-big, big, -big, 32767, 0, 0, 0x6000, 32767, 1, 1)
     assert high.y_near == -32768 and high.y_far_re == 32767 and high.y_far_im == -32768
     assert high.z_re == model.sat16((32767 * model.cos16(0x6000) + 32768 * model.sin16(0x6000)
                                      + 16384) >> 15)
@@ -151,6 +161,99 @@ def test_round_counts_of_the_worst_frame():
     assert [max(model.job_rounds(jobs, lanes)) + 1 for lanes in (2, 3, 4)] == [128, 86, 64]
 
 
+# PHASE-ROLL DETECTOR
+
+def test_detector_hand_values():
+    # phi = 0: s = 0, so z_im = 0 and only d * q counts.
+    # z_re = floor((600 * 32767 + 2**14) / 2**15) = 600, e = 400, d = (400 + 301) >> 1 = 350,
+    # q = 1400 - 600 = 800, pe = (280000 + 256) >> 9 = 547, freq = 10 - ((547 + 128) >> 8) = 8,
+    # phi = 0 + 8 - ((547 + 4) >> 3) = -60
+    echo = model.echo_finish(0, 600 << 23, 0, 1000, 301, 1400, 0, 10, 3, 8)
+    assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q, echo.pe) == (600, 0, 400, 350, 800, 547)
+    assert (echo.freq, echo.phi) == (8, -60)
+    assert (echo.far_err_re, echo.far_err_im) == (400, 0)
+
+    # Floors on the negative side: z_re = floor(-299.49) = -300, e = -500 - 100 + 300 = -300,
+    # d = -301 >> 1 = -151, pe = (-60400 + 256) >> 9 = -118, rnd(-118, 7) = -54 >> 7 = -1,
+    # rnd(-118, 2) = -116 >> 2 = -29
+    echo = model.echo_finish(100 << 23, -300 << 23, 0, -500, -1, 100, 0, 0, 2, 7)
+    assert (echo.y_near, echo.z_re, echo.e, echo.d, echo.q, echo.pe) == (100, -300, -300, -151,
+                                                                            400, -118)
+    assert (echo.freq, echo.phi) == (1, 30)
+
+
+def test_detector_terms_of_opposite_sign():
+    # phi = 0x2000: c = s = 23170, y_far = (1000, 200).
+    # z_re = (800 * 23170 + 2**14) >> 15 = 566, z_im = (1200 * 23170 + 2**14) >> 15 = 849,
+    # e = 1000 - 566 = 434, d = (434 - 600) >> 1 = -83, q = 3566 - 566 = 3000,
+    # e * z_im = 368466, d * q = -249000, pe = (119466 + 256) >> 9 = 233,
+    # freq = 10 - ((233 + 128) >> 8) = 9, phi = 8192 + 9 - ((233 + 4) >> 3) = 8172
+    echo = model.echo_finish(0, 1000 << 23, 200 << 23, 1000, -600, 3566, 0x2000, 10, 3, 8)
+    assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q) == (566, 849, 434, -83, 3000)
+    assert echo.e * echo.z_im > 0 > echo.d * echo.q
+    assert (echo.pe, echo.freq, echo.phi) == (233, 9, 8172)
+    assert (echo.far_err_re, echo.far_err_im) == (307, -307)
+
+    # phi = -0x2000: c = 23170, s = -23170.
+    # z_re = (1200 * 23170 + 2**14) >> 15 = 849, z_im = floor(-565.17) = -566,
+    # e = 500 - 849 = -349, d = -1349 >> 1 = -675, q = 1549 - 849 = 700,
+    # e * z_im = 197534, d * q = -472500, pe = (-274966 + 256) >> 9 = floor(-536.5) = -537,
+    # freq = 0 - ((-537 + 64) >> 7) = 4, phi = -8192 + 4 - ((-537 + 2) >> 2) = -8054
+    echo = model.echo_finish(0, 1000 << 23, 200 << 23, 500, -1000, 1549, -0x2000, 0, 2, 7)
+    assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q) == (849, -566, -349, -675, 700)
+    assert echo.e * echo.z_im > 0 > echo.d * echo.q
+    assert (echo.pe, echo.freq, echo.phi) == (-537, 4, -8054)
+
+
+def test_detector_sum_rounded_once():
+    # phi = 0x4000: c = 0, s = 32767, so z_re = 0 and z_im = (255 * 32767 + 2**14) >> 15 = 255.
+    # e * z_im = 255 and d * q = 1 give (256 + 256) >> 9 = 1, where each term rounded on its
+    # own gives 0.
+    echo = model.echo_finish(0, 255 << 23, 0, 1, 1, 1, 0x4000, 0, 1, 6)
+    assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q, echo.pe) == (0, 255, 1, 1, 1, 1)
+    assert (255 + 256) >> 9 == 0 and (1 + 256) >> 9 == 0
+
+
+def test_detector_sum_saturates():
+    # z_im = 4000, e = d = 3000, q = 2000: the terms 12,000,000 and 6,000,000 each stay under
+    # 32767 * 2**9 but their sum gives 35156, which saturates. rnd(32767, 15) = 1 and
+    # rnd(-32768, 15) = -1.
+    echo = model.echo_finish(0, 4000 << 23, 0, 3000, 3000, 2000, 0x4000, 0, 15, 15)
+    assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q) == (0, 4000, 3000, 3000, 2000)
+    assert (12000000 + 256) >> 9 < 32767 and (6000000 + 256) >> 9 < 32767
+    assert (echo.pe, echo.freq, echo.phi) == (32767, -1, 16382)
+    echo = model.echo_finish(0, 4000 << 23, 0, -3000, -3000, 2000, 0x4000, 0, 15, 15)
+    assert (echo.e, echo.d, echo.pe, echo.freq, echo.phi) == (-3000, -3000, -32768, 1, 16386)
+
+
+def test_loop_k1_zero_stops_the_frequency_term():
+    # The opposite-sign case above, pe = 233. loop_k1 = 0 with loop_k2 = 8 leaves freq at 10, and
+    # loop_k2 = 0 still lets the phase term through.
+    arguments = (0, 1000 << 23, 200 << 23, 1000, -600, 3566, 0x2000, 10)
+    echo = model.echo_finish(*arguments, 0, 8)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8202)
+    echo = model.echo_finish(*arguments, 0, 1)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8202)
+    echo = model.echo_finish(*arguments, 3, 0)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8173)
+    echo = model.echo_finish(*arguments, 0, 0)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8202)
+
+
+def test_detector_saturation_and_wrap():
+    echo = model.echo_finish(0, 0, 0, 32767, 32767, 32767, 0, 0, 15, 15)
+    assert (echo.d, echo.q, echo.pe) == (32767, 32767, 32767)
+    assert (echo.freq, echo.phi) == (-1, -2)
+    echo = model.echo_finish(0, 0, 0, 32767, 32767, 32767, 0, -32768, 15, 15)
+    assert (echo.freq, echo.phi) == (32767, 32766)
+    echo = model.echo_finish(0, 32767 << 23, 0, 0, 0, -32768, 0, 0, 0, 0)
+    assert echo.z_re == 32766 and echo.q == -32768
+    echo = model.echo_finish(0, 0, 0, 0, 0, 2000, 32767, 1, 4, 9)
+    assert (echo.q, echo.pe, echo.freq, echo.phi) == (2000, 0, 1, -32768)
+    echo = model.echo_finish(0, 0, 0, 0, 0, 0, -32768, -32768, 0, 0)
+    assert (echo.freq, echo.phi) == (-32768, 0)
+
+
 # ECHO CONVERGENCE
 
 def run_single_call(line, settings, frames, seed, number=10):
@@ -189,6 +292,159 @@ def test_near_echo_converges():
     before = power(residual[5:100])
     after = power(residual[-100:])
     assert 10 * math.log10(before / after) > 20
+
+
+def test_echo_state_carried_between_frames(monkeypatch):
+    calls = []
+    original = model.echo_finish
+
+    def logged(*arguments):
+        calls.append((arguments, original(*arguments)))
+        return calls[-1][1]
+
+    monkeypatch.setattr(model, "echo_finish", logged)
+    line = gen_cases.Line(transmit_dbm0=-12, far_end_dbm0=None, far_delay=3, far_gain=0.5,
+                          far_offset_hz=20)
+    settings = dict(far_shift=2, loop_k1=2, loop_k2=6)
+    for chip in run_single_call(line, settings, 60, seed=9):
+        pass
+    words = chip.calls[10].words
+    assert calls[0][0][4:8] == (0, 0, 0, 0)
+    for (_, before), (arguments, _) in zip(calls, calls[1:]):
+        assert arguments[4:8] == (before.e, before.z_re, before.phi, before.freq)
+    last = calls[-1][1]
+    assert [model.get_field(words, name) for name in ("e_prev", "z_prev", "phi", "freq")] == [
+        last.e, last.z_re, last.phi, last.freq]
+    assert sum(1 for _, echo in calls if echo.z_re) > 40
+    assert len({echo.freq for _, echo in calls}) > 5
+
+
+# PHASE-ROLL LOOP
+
+# A passing pair of the roll study at 24 dB, with runs kept short for CI.
+ROLL_LEVEL_DB = 24.0
+ROLL_GAINS = (1, 7)
+ROLL_MARGIN_DB = 10.0
+ROLL_SECONDS = 2.0
+HOLD_SECONDS = 3.0
+HOLD_SEEDS = (1, 2, 3)
+SPECIFIED_FINISH = model.echo_finish
+
+
+def relooped(echo, pe, phi, freq, loop_k1, loop_k2):
+    freq = model.wrap16(freq - model.rnd(pe, loop_k2 if loop_k1 else 0))
+    phi = model.wrap16(phi + freq - model.rnd(pe, loop_k1))
+    return dataclasses.replace(echo, pe=pe, freq=freq, phi=phi)
+
+
+def old_detector(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq, loop_k1,
+                 loop_k2):
+    # The first form of the loop, with pe = mulq(e, z_im) alone and floor shifts.
+    echo = SPECIFIED_FINISH(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq,
+                            loop_k1, loop_k2)
+    pe = model.sat16(model.mulq(echo.e, echo.z_im))
+    freq = model.wrap16(freq - (pe >> loop_k2 if loop_k2 else 0))
+    phi = model.wrap16(phi + freq - (pe >> loop_k1 if loop_k1 else 0))
+    return dataclasses.replace(echo, pe=pe, freq=freq, phi=phi)
+
+
+def reversed_detector(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq, loop_k1,
+                      loop_k2):
+    echo = SPECIFIED_FINISH(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq,
+                            loop_k1, loop_k2)
+    return relooped(echo, -echo.pe, phi, freq, loop_k1, loop_k2)
+
+
+def time_detector(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq, loop_k1,
+                  loop_k2):
+    # d * q alone, the second form of the loop
+    echo = SPECIFIED_FINISH(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq,
+                            loop_k1, loop_k2)
+    pe = model.sat16((echo.d * echo.q + (1 << 8)) >> 9)
+    return relooped(echo, pe, phi, freq, loop_k1, loop_k2)
+
+
+def phase_detector(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq, loop_k1,
+                   loop_k2):
+    # e * z_im alone
+    echo = SPECIFIED_FINISH(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq,
+                            loop_k1, loop_k2)
+    pe = model.sat16((echo.e * echo.z_im + (1 << 8)) >> 9)
+    return relooped(echo, pe, phi, freq, loop_k1, loop_k2)
+
+
+DETECTORS = dict(specified=SPECIFIED_FINISH, old=old_detector, reversed=reversed_detector,
+                 time=time_detector, phase=phase_detector)
+
+
+def simulate_with(item):
+    # Runs in a worker process, which takes the detector from its own copy of the model.
+    detector, run = item
+    model.echo_finish = DETECTORS[detector]
+    try:
+        return roll_study.simulate(run)
+    finally:
+        model.echo_finish = SPECIFIED_FINISH
+
+
+def roll_run(roll_hz, gains, seconds, seed=1):
+    return roll_study.Run(roll_hz, ROLL_LEVEL_DB, *gains, seconds=seconds, seed=seed)
+
+
+@pytest.fixture(scope="module")
+def loop_runs():
+    items = {}
+    for detector in ("specified", "old", "reversed", "phase"):
+        items[(detector, 7.0, 1)] = (detector, roll_run(7.0, ROLL_GAINS, ROLL_SECONDS))
+    items[("off", 7.0, 1)] = ("specified", roll_run(7.0, (0, 0), ROLL_SECONDS))
+    for seed in HOLD_SEEDS:
+        for detector in ("specified", "reversed", "time"):
+            items[(detector, 0.0, seed)] = (detector, roll_run(0.0, ROLL_GAINS, HOLD_SECONDS,
+                                                               seed))
+        items[("off", 0.0, seed)] = ("specified", roll_run(0.0, (0, 0), HOLD_SECONDS, seed))
+    with ProcessPoolExecutor(max_workers=6) as pool:
+        return dict(zip(items, pool.map(simulate_with, items.values())))
+
+
+def acquisition_problems(runs, detector):
+    return roll_study.roll_check(runs[(detector, 7.0, 1)], runs[("off", 7.0, 1)],
+                                 ROLL_MARGIN_DB)
+
+
+def hold_problems(runs, detector):
+    problems = {}
+    for seed in HOLD_SEEDS:
+        found = roll_study.roll_check(runs[(detector, 0.0, seed)], runs[("off", 0.0, seed)],
+                                      -roll_study.HOLD_DB)
+        if found:
+            problems[seed] = found
+    return problems
+
+
+def test_loop_acquires_a_7_hz_roll(loop_runs):
+    assert acquisition_problems(loop_runs, "specified") == []
+
+
+def test_loop_holds_an_echo_without_roll(loop_runs):
+    assert hold_problems(loop_runs, "specified") == {}
+
+
+# The old detector never leaves 0, the reversed one runs away from the roll, and without d * q
+# the loop cannot start from phi = 0.
+@pytest.mark.parametrize("detector", ["old", "reversed", "phase"])
+def test_acquisition_check_rejects_a_bad_detector(loop_runs, detector):
+    problems = acquisition_problems(loop_runs, detector)
+    assert [text.split()[0] for text in problems] == ["freq", "far"], problems
+
+
+# Without e * z_im the loop lets freq rest a step from 0, and the taps lose the echo while they
+# chase the turn of phi. The old detector holds 0 Hz trivially and is left to the 7 Hz check.
+@pytest.mark.parametrize("detector, seeds", [("time", [2]), ("reversed", [1, 2, 3])])
+def test_hold_check_rejects_a_bad_detector(loop_runs, detector, seeds):
+    problems = hold_problems(loop_runs, detector)
+    assert sorted(problems) == seeds, problems
+    assert all(any(text.startswith("far residual") for text in found)
+               for found in problems.values()), problems
 
 
 # EQUALIZER SAMPLE ADDRESSING
@@ -232,4 +488,7 @@ def test_call_state_fields_fit():
         for bit in range(lsb, lsb + width):
             assert (word, bit) not in used, (name, used.get((word, bit)))
             used[(word, bit)] = name
-    assert len(used) <= 512
+    assert len(used) == 505
+    moved = {name: model.FIELDS[name][:3] for name in ("hist_count", "z_prev", "np_b3")}
+    assert moved == {"hist_count": (1, 55, 9), "z_prev": (3, 48, 16), "np_b3": (4, 49, 12)}
+    assert model.LISTED_MASK[1] == (1 << 64) - 1 and model.LISTED_MASK[4] == (1 << 61) - 1

@@ -1841,7 +1841,7 @@ module laoag_dp_tb;
       "window": test_window();
       "spi_read": test_spi_read();
       "eq_single": test_eq_cases();
-      "eq_neighbours", "bulk480", "reuse", "lanes_any": test_case(test_name);
+      "eq_neighbours", "bulk480", "reuse", "lanes_any", "roll": test_case(test_name);
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
