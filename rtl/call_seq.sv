@@ -72,11 +72,14 @@ module call_seq #(
   output logic signed [47:0]            echo_acc_far_re,
   output logic signed [47:0]            echo_acc_far_im,
   output logic signed [15:0]            echo_rx,
+  output logic signed [15:0]            echo_e_prev,
+  output logic signed [15:0]            echo_z_prev,
   output logic signed [15:0]            echo_phi,
   output logic signed [15:0]            echo_freq,
   output logic [3:0]                    echo_loop_k1,
   output logic [3:0]                    echo_loop_k2,
   input  logic signed [15:0]            echo_e,
+  input  logic signed [15:0]            echo_z_re,
   input  logic signed [15:0]            echo_phi_next,
   input  logic signed [15:0]            echo_freq_next,
   input  logic signed [15:0]            echo_far_err_re,
@@ -162,9 +165,7 @@ module call_seq #(
   localparam logic [6:0] SAMPLE_WAIT  = 7'd96;
 
   // Bits that a window read returns and that an activation leaves alone.
-  localparam logic [63:0] LISTED_1 = 64'h007F_FFFF_FFFF_FFFF;
-  localparam logic [63:0] LISTED_3 = 64'h0FFF_FFFF_FFFF_FFFF;
-  localparam logic [63:0] LISTED_4 = 64'h03FF_FFFF_FFFF_FFFF;
+  localparam logic [63:0] LISTED_4 = 64'h1FFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] LISTED_7 = 64'h0FFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] HOST_0   = 64'h0000_00FF_FFFF_FFFF;
   localparam logic [63:0] HOST_1   = 64'h0000_0000_FFFF_FFFF;
@@ -587,6 +588,7 @@ module call_seq #(
         end
         7'd4: begin
           echo_rx <= state_rdata[15:0];
+          echo_e_prev <= state_rdata[31:16];
           echo_phi <= state_rdata[47:32];
           echo_freq <= state_rdata[63:48];
         end
@@ -597,12 +599,13 @@ module call_seq #(
           sf_b1 <= state_rdata[51:40];
           sf_b2 <= state_rdata[63:52];
         end
-        7'd6: sf_b3 <= state_rdata[59:48];
+        7'd6: sf_b3 <= state_rdata[60:49];
         7'd7: begin
           sf_part_re <= state_rdata[47:32];
           sf_part_im <= state_rdata[63:48];
         end
         7'd8: sf_noise <= state_rdata[59:0];
+        7'd9: echo_z_prev <= state_rdata[63:48];
         default: ;
       endcase
     end
@@ -637,7 +640,7 @@ module call_seq #(
     case (param_word)
       2'd0:    param_address = 3'd0;
       2'd1:    param_address = (param_kind == EQ) ? 3'd6 : (param_kind == FAR) ? 3'd3 : 3'd2;
-      default: param_address = (param_kind == EQ) ? 3'd1 : 3'd4;
+      default: param_address = 3'd1;
     endcase
   end
 
@@ -752,6 +755,7 @@ module call_seq #(
           fe_theta <= state_rdata[47:32];
           fe_t2_count <= state_rdata[53:48];
           fe_parity <= state_rdata[54];
+          fe_hist_count <= state_rdata[63:55];
           tail_evicted <= tail_head[0] ? dline_rdata[63:32] : dline_rdata[31:0];
         end
         3'd4: fe_e <= state_rdata[31:16];
@@ -759,7 +763,6 @@ module call_seq #(
           fe_tpos <= state_rdata[16:0];
           fe_bprev_re <= state_rdata[32:17];
           fe_bprev_im <= state_rdata[48:33];
-          fe_hist_count <= state_rdata[57:49];
         end
         3'd6: begin
           back_spill <= state_rdata[31:0];
@@ -849,8 +852,6 @@ module call_seq #(
   always_ff @(posedge clk) begin
     if (window_reading && window_wait == 2'd2) begin
       case (window_word)
-        3'd1:    cs_rdata <= state_rdata & LISTED_1;
-        3'd3:    cs_rdata <= state_rdata & LISTED_3;
         3'd4:    cs_rdata <= state_rdata & LISTED_4;
         3'd7:    cs_rdata <= state_rdata & LISTED_7;
         default: cs_rdata <= state_rdata;
@@ -983,7 +984,7 @@ module call_seq #(
     sched_wdata = 64'd0;
     sched_wmask = 64'd0;
 
-    if (finish_phase && cycle <= 7'd5) begin
+    if (finish_phase && cycle <= 7'd6) begin
       case (cycle)
         7'd0: begin
           sched_enable = prev_far;
@@ -999,15 +1000,19 @@ module call_seq #(
         end
         7'd3: begin
           sched_enable = prev_eq && !prev_eq_older;
-          sched_addr = {prev_eq_call, 3'd3};
+          sched_addr = {prev_eq_call, 3'd4};
         end
         7'd4: begin
           sched_enable = prev_eq && !prev_eq_older;
           sched_addr = {prev_eq_call, 3'd6};
         end
-        default: begin
+        7'd5: begin
           sched_enable = prev_eq && !prev_eq_older;
           sched_addr = {prev_eq_call, 3'd7};
+        end
+        default: begin
+          sched_enable = prev_far;
+          sched_addr = {prev_far_call, 3'd3};
         end
       endcase
     end else if (param_read) begin
@@ -1025,8 +1030,8 @@ module call_seq #(
         7'd1: begin
           sched_enable = prev_far;
           sched_addr = {prev_far_call, 3'd3};
-          sched_wdata = {32'd0, echo_far_err_im, echo_far_err_re};
-          sched_wmask = 64'h0000_0000_FFFF_FFFF;
+          sched_wdata = {echo_z_re, 16'd0, echo_far_err_im, echo_far_err_re};
+          sched_wmask = 64'hFFFF_0000_FFFF_FFFF;
         end
         7'd2: begin
           sched_enable = prev_eq;
@@ -1042,9 +1047,9 @@ module call_seq #(
         end
         7'd3: begin
           sched_enable = prev_eq && !prev_eq_older;
-          sched_addr = {prev_eq_call, 3'd3};
-          sched_wdata = {4'd0, sf_b3_next, 48'd0};
-          sched_wmask = 64'h0FFF_0000_0000_0000;
+          sched_addr = {prev_eq_call, 3'd4};
+          sched_wdata = {3'd0, sf_b3_next, 49'd0};
+          sched_wmask = 64'h1FFE_0000_0000_0000;
         end
         7'd4: begin
           sched_enable = prev_eq && !prev_eq_older;
@@ -1090,15 +1095,15 @@ module call_seq #(
           sched_enable = back_valid;
           sched_write = 1'b1;
           sched_addr = {back_call, 3'd1};
-          sched_wdata = {9'd0, fe_parity_next, fe_t2_count_next, fe_theta_next, 32'd0};
-          sched_wmask = 64'h007F_FFFF_0000_0000;
+          sched_wdata = {fe_hist_count_next, fe_parity_next, fe_t2_count_next, fe_theta_next, 32'd0};
+          sched_wmask = 64'hFFFF_FFFF_0000_0000;
         end
         3'd5: begin
           sched_enable = back_valid;
           sched_write = 1'b1;
           sched_addr = {back_call, 3'd4};
-          sched_wdata = {6'd0, fe_hist_count_next, fe_bprev_im_next, fe_bprev_re_next, fe_tpos_next};
-          sched_wmask = 64'h03FF_FFFF_FFFF_FFFF;
+          sched_wdata = {15'd0, fe_bprev_im_next, fe_bprev_re_next, fe_tpos_next};
+          sched_wmask = 64'h0001_FFFF_FFFF_FFFF;
         end
         3'd6: begin
           sched_enable = back_valid && fe_push;

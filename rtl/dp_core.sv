@@ -233,12 +233,15 @@ module dp_core #(
   logic signed [47:0] echo_acc_far_re;
   logic signed [47:0] echo_acc_far_im;
   logic signed [15:0] echo_rx;
+  logic signed [15:0] echo_e_prev;
+  logic signed [15:0] echo_z_prev;
   logic signed [15:0] echo_phi;
   logic signed [15:0] echo_freq;
   logic [3:0]         echo_loop_k1;
   logic [3:0]         echo_loop_k2;
   logic               echo_done;
   logic signed [15:0] echo_e;
+  logic signed [15:0] echo_z_re;
   logic signed [15:0] echo_phi_next;
   logic signed [15:0] echo_freq_next;
   logic signed [15:0] echo_far_err_re;
@@ -352,11 +355,14 @@ module dp_core #(
     .echo_acc_far_re   (echo_acc_far_re),
     .echo_acc_far_im   (echo_acc_far_im),
     .echo_rx           (echo_rx),
+    .echo_e_prev       (echo_e_prev),
+    .echo_z_prev       (echo_z_prev),
     .echo_phi          (echo_phi),
     .echo_freq         (echo_freq),
     .echo_loop_k1      (echo_loop_k1),
     .echo_loop_k2      (echo_loop_k2),
     .echo_e            (echo_e),
+    .echo_z_re         (echo_z_re),
     .echo_phi_next     (echo_phi_next),
     .echo_freq_next    (echo_freq_next),
     .echo_far_err_re   (echo_far_err_re),
@@ -470,12 +476,15 @@ module dp_core #(
     .acc_far_re(echo_acc_far_re),
     .acc_far_im(echo_acc_far_im),
     .rx        (echo_rx),
+    .e_prev    (echo_e_prev),
+    .z_prev    (echo_z_prev),
     .phi       (echo_phi),
     .freq      (echo_freq),
     .loop_k1   (echo_loop_k1),
     .loop_k2   (echo_loop_k2),
     .done      (echo_done),
     .e         (echo_e),
+    .z_re      (echo_z_re),
     .phi_next  (echo_phi_next),
     .freq_next (echo_freq_next),
     .far_err_re(echo_far_err_re),

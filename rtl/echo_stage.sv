@@ -8,19 +8,23 @@ module echo_stage (
   input  logic signed [47:0] acc_far_re,
   input  logic signed [47:0] acc_far_im,
   input  logic signed [15:0] rx,
+  input  logic signed [15:0] e_prev,
+  input  logic signed [15:0] z_prev,
   input  logic signed [15:0] phi,
   input  logic signed [15:0] freq,
   input  logic [3:0]         loop_k1,
   input  logic [3:0]         loop_k2,
   output logic               done,
   output logic signed [15:0] e,
+  output logic signed [15:0] z_re,
   output logic signed [15:0] phi_next,
   output logic signed [15:0] freq_next,
   output logic signed [15:0] far_err_re,
   output logic signed [15:0] far_err_im
 );
 
-  localparam logic signed [31:0] ROUND = 32'sd16384;
+  localparam logic signed [32:0] ROUND        = 33'sd16384;
+  localparam logic signed [32:0] DETECT_ROUND = 33'sd256;
 
   function automatic logic signed [15:0] sat16(input logic signed [26:0] value);
     if (value > 27'sd32767) begin
@@ -34,15 +38,15 @@ module echo_stage (
 
   // CONTROL
 
-  logic [7:1] step;
+  logic [8:1] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       done <= 1'b0;
     end else begin
-      step <= {step[6:1], start};
-      done <= step[7];
+      step <= {step[7:1], start};
+      done <= step[8];
     end
   end
 
@@ -53,6 +57,8 @@ module echo_stage (
   logic signed [47:22] far_re;                   // lower bits never reach the rounded sum
   logic signed [47:22] far_im;
   logic signed [15:0]  rx_q;
+  logic signed [15:0]  e_prev_q;
+  logic signed [15:0]  z_prev_q;
   logic signed [15:0]  phi_q;
   logic signed [15:0]  freq_q;
   logic [3:0]          loop_k1_q;
@@ -65,6 +71,8 @@ module echo_stage (
       far_re <= acc_far_re[47:22];
       far_im <= acc_far_im[47:22];
       rx_q <= rx;
+      e_prev_q <= e_prev;
+      z_prev_q <= z_prev;
       phi_q <= phi;
       freq_q <= freq;
       loop_k1_q <= loop_k1;
@@ -138,17 +146,20 @@ module echo_stage (
   // SHARED MULTIPLIER
   // The rotation takes three products: z_re = c (y_re + y_im) - y_im (c + s) and
   // z_im = c (y_re + y_im) + y_re (s - c), with the common product held for the second sum.
-  // Steps 5 to 7 then form e c, e z_im and e (-s). The mulq rounding constant enters with the first
-  // product of each sum. Every sum fits 32 bits because |c| and |s| stay under 2**15.
+  // Steps 5 to 8 then form e c, d q, e z_im and e (-s). The rounding constant enters with the
+  // first product of each sum. The detector sum e z_im + d q + 2**8 reaches 2**31 + 2**8, so
+  // the sum is kept to 33 bits. The other sums fit 32 bits because |c| and |s| stay under 2**15.
 
+  logic signed [15:0] z_im;
+  logic signed [15:0] detect_d;
+  logic signed [15:0] detect_q;
   logic signed [16:0] operand_a;
   logic signed [16:0] operand_b;
-  logic signed [31:0] addend;
-  logic signed [31:0] mac;
-  logic signed [31:0] product;
-  logic signed [31:0] shared_term;
-  logic signed [16:0] product_high;
-  logic signed [15:0] z_im;
+  logic signed [32:0] addend;
+  logic signed [32:0] mac;
+  logic signed [32:0] product;
+  logic signed [32:0] shared_term;
+  logic signed [17:0] product_high;
 
   always_comb begin
     if (step[2]) begin
@@ -161,9 +172,12 @@ module echo_stage (
       operand_a = y_re;
       operand_b = s_minus_c;
     end else if (step[6]) begin
+      operand_a = detect_d;
+      operand_b = detect_q;
+    end else if (step[7]) begin
       operand_a = e;
       operand_b = z_im;
-    end else if (step[7]) begin
+    end else if (step[8]) begin
       operand_a = e;
       operand_b = minus_s;
     end else begin
@@ -173,20 +187,22 @@ module echo_stage (
   end
 
   always_comb begin
-    if (step[3]) begin
+    if (step[3] || step[7]) begin
       addend = product;
     end else if (step[4]) begin
       addend = shared_term;
+    end else if (step[6]) begin
+      addend = DETECT_ROUND;
     end else begin
       addend = ROUND;
     end
   end
 
   assign mac = operand_a * operand_b + addend;
-  assign product_high = product[31:15];
+  assign product_high = product[32:15];
 
   always_ff @(posedge clk) begin
-    if (|step[6:2]) begin
+    if (|step[7:2]) begin
       product <= mac;
     end
     if (step[3]) begin
@@ -196,44 +212,65 @@ module echo_stage (
 
   // STEP 4: RESIDUAL
 
-  logic signed [15:0] z_re;
+  logic signed [15:0] z_re_value;
   logic signed [17:0] residual;
 
-  assign z_re = sat16(product_high);
-  assign residual = rx_q - y_near - z_re;
+  assign z_re_value = sat16(product_high);
+  assign residual = rx_q - y_near - z_re_value;
 
   always_ff @(posedge clk) begin
     if (step[4]) begin
+      z_re <= z_re_value;
       e <= sat16(residual);
     end
   end
 
-  // STEPS 5 AND 6: QUADRATURE PART AND FAR ERROR
+  // STEPS 5 AND 6: QUADRATURE PART, DETECTOR INPUTS AND FAR ERROR
+
+  logic signed [16:0] residual_pair;
+  logic signed [16:0] estimate_step;
+
+  assign residual_pair = e + e_prev_q;
+  assign estimate_step = z_prev_q - z_re;
 
   always_ff @(posedge clk) begin
     if (step[5]) begin
       z_im <= sat16(product_high);
+      detect_d <= residual_pair[16:1];
+      detect_q <= sat16(estimate_step);
     end
     if (step[6]) begin
       far_err_re <= product[30:15];
     end
   end
 
-  // STEP 7: PHASE-ROLL LOOP
+  // STEP 8: PHASE-ROLL LOOP
+  // The rounded shift by k is a shift by k - 1, an increment and one more shift, which keeps
+  // the adder out of the shifter's input. A gain of 0 shifts by 15 and its term is dropped.
+  // A phase gain of 0 drops the frequency term too, since that loop has no damping.
 
+  logic signed [23:0] pe_wide;
   logic signed [15:0] pe;
+  logic signed [15:0] phase_part;
+  logic signed [15:0] freq_part;
+  logic signed [16:0] phase_round;
+  logic signed [16:0] freq_round;
   logic signed [15:0] phase_term;
   logic signed [15:0] freq_term;
   logic signed [15:0] freq_value;
 
-  // mulq(e, z_im) passes 16 bits only at e = z_im = -32768, so only the top is clamped.
-  assign pe = (product[31:30] == 2'b01) ? 16'sd32767 : product[30:15];
-  assign phase_term = (loop_k1_q == 4'd0) ? 16'sd0 : pe >>> loop_k1_q;
-  assign freq_term = (loop_k2_q == 4'd0) ? 16'sd0 : pe >>> loop_k2_q;
+  assign pe_wide = product[32:9];
+  assign pe = sat16(pe_wide);
+  assign phase_part = pe >>> (loop_k1_q - 4'd1);
+  assign freq_part = pe >>> (loop_k2_q - 4'd1);
+  assign phase_round = phase_part + 17'sd1;
+  assign freq_round = freq_part + 17'sd1;
+  assign phase_term = (loop_k1_q == 4'd0) ? 16'sd0 : phase_round[16:1];
+  assign freq_term = (loop_k1_q == 4'd0 || loop_k2_q == 4'd0) ? 16'sd0 : freq_round[16:1];
   assign freq_value = freq_q - freq_term;
 
   always_ff @(posedge clk) begin
-    if (step[7]) begin
+    if (step[8]) begin
       far_err_im <= mac[30:15];
       freq_next <= freq_value;
       phi_next <= phi_q + freq_value - phase_term;

@@ -111,7 +111,7 @@ module lms_lane #(
       next_err_b <= state_rdata[31:16];
     end
     if (param_load[2]) begin
-      next_count <= (job_kind == EQ) ? {3'd0, state_rdata[53:48]} : state_rdata[57:49];
+      next_count <= (job_kind == EQ) ? {3'd0, state_rdata[53:48]} : state_rdata[63:55];
       next_parity <= state_rdata[54];
     end
   end
