@@ -299,9 +299,10 @@ later stage of the flow say so.
        and -35.4 to -36.4 dB at 24 dB below (-36.2 to -38.8 dB with both
        gains at 0), and 2 and 8, 3 and 8, and 3 and 9 acquired 7 Hz at
        24 dB below within 1.5 s. The call-state map has 7 spare bits.
-     - roll study cases at 0 Hz at 6, 12 and 24 dB below without a receive
-       signal, over three seeds, each requiring ``freq`` to end at 0 (to be
-       added)
+     - the roll study lists each run whose ``freq`` stalls one to four
+       steps from the roll: 51 of 504 runs with the loop on and no far-end
+       signal, with a cost of up to 4.6 dB at 0 Hz and 15.5 dB at 1 Hz (run
+       ``roll_study``). Still open
    * - R20
      - ``rnd`` rounds half up, so on a ``pe`` that is mostly noise the
        frequency term still moves ``freq`` by ``2**-(loop_k2 + 1)`` a frame
@@ -329,9 +330,9 @@ later stage of the flow say so.
        against a 7 Hz roll read +5.1 dB, against +6.3 dB with both gains at
        0, while the echo left in ``e`` fell from +0.7 to -7.2 dB.
      - low
-     - Open. The roll study takes the figure on ``e`` less the receive
-       signal that it generated, or states that the figure holds only
-       without a receive signal.
+     - Resolved. The roll study takes the figure on ``e`` less the far-end
+       signal that it generated, and the specification's figure says so
+       (run ``roll_study``).
      - roll study (*Reference model*, Roll study)
 
 Phase-roll loop review

@@ -561,17 +561,24 @@ judged as well, since the real taps alone follow it only in part.
 The loop gain grows with the square of the far echo level, because ``pe`` is a
 product of two signals. ``loop_k1`` sets the phase gain and ``loop_k2`` the
 frequency gain, each as a right shift from 1 to 15, and 0 stops its term. A
-damped loop takes ``loop_k2`` five or six above ``loop_k1``, and a far echo
-that is 12 dB weaker wants ``loop_k1`` about one step smaller. The settings
-that the reference model's roll study found to acquire every stated roll and
-to hold an echo without a roll are given there, by far echo level.
+damped loop takes ``loop_k2`` five or six above ``loop_k1``, and a weaker far
+echo wants a smaller ``loop_k1``. Without a far-end signal the reference
+model's roll study (run record ``roll_study``) found one pair at each level
+that acquires every stated roll in every seed and holds an echo without a
+roll within 3 dB of the loop off: 7/13 with the far echo 6 dB below the
+transmit signal, 4/9 at 12 dB and 1/7 at 24 dB (``loop_k1/loop_k2``). With a
+far-end signal at -40 dBFS no pair does both: the loop still cancels a roll
+to -10 to -24 dB, against 0 dB with the loop off, but costs 2 to 8 dB on an
+echo without a roll. The host keeps both gains at 0 until the far residual
+shows a roll, and sets the pair by the far echo level it measures.
 
 The loop is judged by two figures over a run of seconds at a fixed roll:
 
 - the acquisition time, the first half-second window after which ``freq``
   stays within 4 (0.5 Hz) of the roll, and
-- the far residual, the power of ``e`` against the power of the far echo in
-  the last second, against the same case with both loop gains at 0.
+- the far residual, the power of the far echo left in ``e`` (``e`` less the
+  far-end signal) against the power of the far echo in the last second,
+  against the same case with both loop gains at 0.
 
 The reference model's roll study prints both for rolls of 7 Hz, -7 Hz, 1 Hz
 and 0 Hz (*Reference model*, Roll study).
