@@ -39,13 +39,19 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 grt: $(RESULTS)/5_1_grt.odb
 
 # DETAILED ROUTE
-# Decap cells in the row gaps, detailed routing with its antenna repair, then the fill cells.
+# Decap cells in the row gaps, detailed routing with its antenna repair, then the fill cells,
+# then the ECO that reroutes the nets of flow/route_eco.tsv on the routed database.
+ROUTE_INPUTS = $(STAMPS)/grt.sum $(addprefix $(PROJECT_DIR)/flow/,decap.tcl route_eco.tcl route_eco.tsv)
+
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$@,$(STAMPS)/grt.sum $(PROJECT_DIR)/flow/decap.tcl,$(shell $(LAYOUT_TOOL) --version))
+	$(call stamp,$@,$(ROUTE_INPUTS),$(shell $(LAYOUT_TOOL) --version))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	  > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	ECO_DB=$(RESULTS)/5_route.odb ECO_LIST=$(PROJECT_DIR)/flow/route_eco.tsv ECO_DRC=$(BUILD)/route_eco_drc.rpt \
+	  $(LAYOUT_RUN) $(PROJECT_DIR)/flow/route_eco.tcl > $(BUILD)/route_eco.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/route_eco.log; exit 1; }
 
 route: $(RESULTS)/5_route.odb
 
