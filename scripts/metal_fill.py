@@ -22,7 +22,8 @@ MEMORY = re.compile(r"RM_IHPSG13_")
 class Pattern:
     """A fill shape (or a stack of shapes), its pitch, and what keeps it away."""
 
-    def __init__(self, name, shapes, pitch, keep_out, blocked_by, small=None, offset=(0.0, 0.0)):
+    def __init__(self, name, shapes, pitch, keep_out, blocked_by, small=None, offset=(0.0, 0.0),
+                 shifted=False):
         self.name = name
         self.shapes = shapes            # [(layer, datatype, box in um)]
         self.pitch = pitch              # (x, y) in um
@@ -30,10 +31,17 @@ class Pattern:
         self.keep_out = keep_out        # [(layer, datatypes or None for all, distance in um, ring)]
         self.blocked_by = blocked_by    # cells whose outlines take no fill
         self.small = None
+        self.shifted = None
         if small:
             # What the pattern leaves is filled again with a smaller shape.
             name, shapes, pitch, offset = small
             self.small = Pattern(name, shapes, pitch, keep_out, blocked_by, offset=offset)
+            if shifted:
+                # What the smaller shape leaves is filled once more with the same shape on a grid
+                # moved by half its pitch, since a gap between wires seldom lines up with one grid.
+                moved = (offset[0] + pitch[0] / 2, offset[1] + pitch[1] / 2)
+                self.small.shifted = Pattern(f"{name}_shifted", shapes, pitch, keep_out, blocked_by,
+                                             offset=moved)
 
 
 def metal(number, name, size, blocked_by):
@@ -45,7 +53,8 @@ def metal(number, name, size, blocked_by):
     else:
         # Above it the smallest square that MFil.a1 allows fills the gaps between wires.
         small = (f"{name}_small", [(number, FILL, (0, 0, 1.0, 1.0))], (1.43, 1.43), (0.0, 0.0))
-    return Pattern(name, [(number, FILL, (0, 0, size, size))], (5.0, 5.0), keep_out, blocked_by, small)
+    return Pattern(name, [(number, FILL, (0, 0, size, size))], (5.0, 5.0), keep_out, blocked_by, small,
+                   shifted=number != 8)
 
 
 def top_metal(number, name):
@@ -92,6 +101,9 @@ SEAL_CLEARANCE = 5.0  # Seal.b keeps Activ 4.9 um off the ring
 # Fill stays clear of the pad cells and bond pads by more than the 3 um within which
 # sign-off holds a marker of a kit's cell against the shapes around it.
 PAD_CLEARANCE = 3.5
+# More than the 1 um that a neighbouring tile's smaller shapes reach into a tile, plus the
+# 0.43 um between fill shapes.
+SHIFTED_MARGIN = 1.5
 
 # SHARED WITH THE WORKERS
 LAYOUT, TOP, INSIDE, CELLS, SEAL, ORIGIN = None, None, None, None, None, None
@@ -191,17 +203,31 @@ def fill_tile(tile):
         found[pattern.name] = [(x, y) for x, y in origins if box.left <= x < box.right and box.bottom <= y < box.top]
         if small is not None:
             owned = db.Box(box.left, box.bottom, box.right + small_box.width() - 1, box.top + small_box.height() - 1)
-            origins, _ = fill(remaining & db.Region(owned), small, margin)
+            origins, remaining = fill(remaining & db.Region(owned), small, margin)
             found[small.name] = [(x, y) for x, y in origins if box.left <= x < box.right and box.bottom <= y < box.top]
+            if small.shifted is not None:
+                # The moved grid keeps SHIFTED_MARGIN inside the tile, so that it never meets the
+                # smaller shapes of a neighbouring tile, which reach 1 um into this one.
+                inner = db.Region(box.enlarged(-um(SHIFTED_MARGIN), -um(SHIFTED_MARGIN)))
+                origins, _ = fill(remaining & inner, small.shifted, margin)
+                found[small.shifted.name] = origins
+    return found
+
+
+def stages(pattern):
+    """The pattern and the smaller shapes that fill after it, in order."""
+    found = [pattern]
+    if pattern.small is not None:
+        found.append(pattern.small)
+        if pattern.small.shifted is not None:
+            found.append(pattern.small.shifted)
     return found
 
 
 def make_fill_cells(layout):
     cells = {}
     for pattern in PATTERNS:
-        for stage in (pattern, pattern.small):
-            if stage is None:
-                continue
+        for stage in stages(pattern):
             name = f"laoag_dp_fill_{stage.name}"
             if layout.has_cell(name):
                 sys.exit(f"metal_fill: the input already holds {name}; it must be the flow's GDS without fill")
@@ -286,7 +312,7 @@ def main():
 
     # INSERT
     # Each run of shapes along a row goes in as one array.
-    for pattern in (stage for pattern in PATTERNS for stage in (pattern, pattern.small) if stage is not None):
+    for pattern in (stage for pattern in PATTERNS for stage in stages(pattern)):
         cell = LAYOUT.cell(CELLS[pattern.name]).cell_index()
         pitch = um(pattern.pitch[0])
         origins = sorted((y, x) for found in results for x, y in found[pattern.name])
