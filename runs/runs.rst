@@ -218,3 +218,20 @@ later runs are held to it within 2%.
      - 14 tracks
      - 0 router violations
      - 5,328,917
+   * - ``mutants_two_term``, the loop with the two-term detector
+     - function checks only (mutants)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+   * - ``signoff_two_term``, RTL of ``00bf1ee``, layout of ``4c07be6``
+     - sealed and filled GDS with decap, whole sign-off, verdict FAIL (routing,
+       drc), OPEN (mutants)
+     - +0.900 (sign-off, shift slow; func slow +1.135)
+     - 0.0
+     - +0.079 (fast)
+     - 18 tracks
+     - 0 router violations; 1 by the sign-off's routing check
+     - 5,341,171
