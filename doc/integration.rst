@@ -7,9 +7,8 @@ sends soft symbols to the DSPs on a host port with a forwarded clock. These
 notes give what the board and the package must provide and what the chip does
 at its pins.
 
-This release is the frozen RTL as run ``signoff_clock`` took it to a sealed
-and filled GDS. That run ended open on the mutants check alone, so the chip
-is not signed off (Known limits).
+This release is the RTL frozen at commit ``00bf1ee`` as run ``signoff_two_term`` took it
+to a sealed and filled GDS. That run failed on one routing marker and on one Metal3 density rule, which the layout answers since, and the mutants check is open, so the chip is not signed off (Known limits).
 
 Package and pinout
 ------------------
@@ -146,7 +145,7 @@ depends on one.
 Power
 -----
 
-The power figure is the sign-off's, from run ``signoff_clock``. It runs the
+The power figure is the sign-off's, from run ``signoff_two_term``. It runs the
 bench's ``workload`` case on the final netlist with extracted parasitics, in
 ``func``, with ``clk`` at 11.428 ns and the constraints' loads (10 pF on every
 output). The sign-off configuration names no corner for power, so the
@@ -366,8 +365,8 @@ Not checked).
 Figures
 -------
 
-The figures below come from run ``signoff_clock``, the whole sign-off of
-the frozen RTL. A later release run will renew this table.
+The figures below come from run ``signoff_two_term``, the whole sign-off of the frozen
+RTL, and renew at each release run.
 
 .. list-table::
    :header-rows: 1
@@ -375,46 +374,43 @@ the frozen RTL. A later release run will renew this table.
    * - Figure
      - Value
    * - verdict
-     - SIGNOFF OPEN, with 28 checks passed and the mutants check open
+     - SIGNOFF FAIL, with 25 checks passed, routing and DRC failed and the mutants check open
    * - power, ``func``, typical corner, bench ``workload``
-     - 27.8 mW
+     - 26.3 mW
    * - static drop on ``VDD``, against 3% of the supply
-     - 0.17% (2.06 mV)
+     - 0.20% (2.45 mV)
    * - static drop on ``VSS``, against 3% of the supply
-     - 0.15% (1.79 mV)
+     - 0.16% (1.90 mV)
    * - decap cells
-     - 168,746 cells, 2.11 mm2
+     - 168,241 cells, 2.10 mm2
    * - worst slack in ``func``, setup (slow) and hold (fast)
-     - +1.150 ns and +0.059 ns
+     - +1.135 ns and +0.079 ns
    * - worst slack in ``shift``, setup (slow) and hold (fast)
-     - +1.520 ns and +0.059 ns
+     - +0.900 ns and +0.079 ns
    * - worst frame, bench ``workload``, two lanes
      - 9,832 of 10,937 ``clk`` cycles
    * - mutants caught over all modules, against a bar of 26
-     - 24 of 30
+     - 25 of 30
    * - cells, by the sign-off's count
-     - 46,584, against about 32,000 planned
+     - 47,237, against about 32,000 planned
    * - Pad.fR markers at the bond pads, noted and not counted
      - 970
 
 Known limits
 ------------
 
-- The chip is not signed off. The mutants check is below its bar. The
-  survivors sit in the phase-roll loop or change nothing that the
-  specification defines at the pins.
-- The far canceller's phase-roll loop stays at zero from its start values,
-  so it never tracks a phase roll and the far canceller adapts with its real
-  taps alone. The RTL follows the specification as it stood at the freeze,
-  and no run checks the rotation or the loop.
+- The chip is not signed off. The mutants check is below its bar, with survivors that change nothing that the specification defines at the pins, and run ``signoff_two_term`` failed on one routing marker and one Metal3 density rule, which the layout answers since without a whole sign-off of it.
+- The phase-roll loop's gains must suit the far echo level, and with a
+  far-end signal present no pair both acquires the stated rolls and holds a
+  call without a roll: the loop then costs 2 to 8 dB on a call without a roll
+  (run ``roll_study``). The host keeps both gains at 0 until the far residual
+  shows a roll. ``freq`` can stall one to four steps from the roll.
 - The kit's extra DRC rule sets, latch-up rules among them, were not run on
   the whole chip. In run ``signoff_decap`` four of them found nothing, and
   two were still running after hours, read flat.
 - The recommended rule Pad.fR (7 um of metal past a pad opening) is not met
   where the kit's bond pads abut their pad cells. The sign-off notes these
   markers and does not count them.
-- The whole sign-off needs more memory than the 47 GB build machine has. Run
-  ``signoff_clock`` ran with 40 GB of swap.
 - The cell count is far over the plan at every lane count. No function was
   cut to meet the plan.
 - The shift simulation never drops ``scan_en``, so capture is not simulated,
