@@ -7,8 +7,8 @@ sends soft symbols to the DSPs on a host port with a forwarded clock. These
 notes give what the board and the package must provide and what the chip does
 at its pins.
 
-This release is the RTL frozen at commit ``00bf1ee`` as run ``signoff_two_term`` took it
-to a sealed and filled GDS. That run failed on one routing marker and on one Metal3 density rule, which the layout answers since, and the mutants check is open, so the chip is not signed off (Known limits).
+This release is the RTL frozen at commit ``00bf1ee`` as run ``signoff_eco`` took it
+to a sealed and filled GDS. That run ended open on the mutants check alone, so the chip is not signed off (Known limits).
 
 Package and pinout
 ------------------
@@ -145,7 +145,7 @@ depends on one.
 Power
 -----
 
-The power figure is the sign-off's, from run ``signoff_two_term``. It runs the
+The power figure is the sign-off's, from run ``signoff_eco``. It runs the
 bench's ``workload`` case on the final netlist with extracted parasitics, in
 ``func``, with ``clk`` at 11.428 ns and the constraints' loads (10 pF on every
 output). The sign-off configuration names no corner for power, so the
@@ -365,7 +365,7 @@ Not checked).
 Figures
 -------
 
-The figures below come from run ``signoff_two_term``, the whole sign-off of the frozen
+The figures below come from run ``signoff_eco``, the whole sign-off of the frozen
 RTL, and renew at each release run.
 
 .. list-table::
@@ -374,7 +374,7 @@ RTL, and renew at each release run.
    * - Figure
      - Value
    * - verdict
-     - SIGNOFF FAIL, with 25 checks passed, routing and DRC failed and the mutants check open
+     - SIGNOFF OPEN, with 27 checks passed and the mutants check open
    * - power, ``func``, typical corner, bench ``workload``
      - 26.3 mW
    * - static drop on ``VDD``, against 3% of the supply
@@ -399,7 +399,7 @@ RTL, and renew at each release run.
 Known limits
 ------------
 
-- The chip is not signed off. The mutants check is below its bar, with survivors that change nothing that the specification defines at the pins, and run ``signoff_two_term`` failed on one routing marker and one Metal3 density rule, which the layout answers since without a whole sign-off of it.
+- The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change nothing that the specification defines at the pins.
 - The phase-roll loop's gains must suit the far echo level, and with a
   far-end signal present no pair both acquires the stated rolls and holds a
   call without a roll: the loop then costs 2 to 8 dB on a call without a roll

@@ -235,3 +235,11 @@ later runs are held to it within 2%.
      - 18 tracks
      - 0 router violations; 1 by the sign-off's routing check
      - 5,341,171
+   * - ``signoff_eco``, layout of ``39921a2`` (routing ECO, third fill pass)
+     - sealed and filled GDS with decap, whole sign-off, verdict OPEN (mutants)
+     - +0.900 (sign-off, shift slow; func slow +1.135)
+     - 0.0
+     - +0.079 (fast)
+     - 18 tracks
+     - 0 router violations, routing check passed
+     - 5,341,171
