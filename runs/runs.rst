@@ -243,3 +243,11 @@ later runs are held to it within 2%.
      - 18 tracks
      - 0 router violations, routing check passed
      - 5,341,171
+   * - ``mutants_patience``, the survivors' proofs at ``patience`` 2 and 10
+     - function checks only (mutants)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
