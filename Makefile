@@ -112,6 +112,14 @@ roll-study:
 	cd $(PROJECT_DIR) && python3 model/roll_study.py --seeds 1 2 3 --jobs 3 > $(ROLL_STUDY_DIR)/roll_study.txt
 	@cat $(ROLL_STUDY_DIR)/roll_study.txt
 
+# A far echo that starts in mid-call, and none at all, with the far-end signal.
+.PHONY: roll-study-late
+roll-study-late:
+	@mkdir -p $(ROLL_STUDY_DIR)
+	cd $(PROJECT_DIR) && python3 model/roll_study.py --late-echo --seeds 1 2 3 --jobs 3 \
+	  > $(ROLL_STUDY_DIR)/late_echo.txt
+	@cat $(ROLL_STUDY_DIR)/late_echo.txt
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \

@@ -321,8 +321,11 @@ later stage of the flow say so.
        not drift. A limit on ``freq`` at 82 (10 Hz) alone also gave a return
        within 1 s.
      - roll study case without a far echo and with a receive signal, at the
-       gains for 24 dB below, with a 7 Hz far echo starting in mid-run (to
-       be added)
+       gains for 24 dB below, with a 7 Hz far echo starting in mid-run (run
+       ``roll_late_echo``). 1/7 and 1/6 took ``freq`` to -200 to -627 in
+       10 s without a far echo, and after an echo from 6 s two of six runs
+       were not back at the roll 4 s later. 7/13 and 4/9 left ``freq`` at 0.
+       Still open
    * - R21
      - The far residual is the power of ``e`` against the far echo, and
        ``e`` contains the receive signal. With a receive signal at -40 dBFS

@@ -28,6 +28,11 @@ LOOP_OFF = (0, 0)
 SWEEP_K1 = (1, 7)
 FAR_END_DBFS = -40.0
 
+LATE_SECONDS = 10.0
+LATE_START_S = 6.0
+LATE_ROLL = 7.0
+LATE_PAIRS = ((6.0, (7, 13)), (12.0, (4, 9)), (24.0, (1, 7)), (24.0, (1, 6)))
+
 
 def sweep(first, last):
     return tuple((k1, k1 + step) for k1 in range(first, last + 1) for step in (5, 6))
@@ -51,6 +56,7 @@ class Run:
     seed: int = 1
     near_db: float = None             # near echo below the transmit signal, None for none
     far_end_dbfs: float = None        # far-end modem signal, None for none
+    echo_start_s: float = None        # far echo silent before this time, None for from the start
     noise_rms: float = 2.0
     law: int = model.MU_LAW
 
@@ -73,6 +79,11 @@ def line_signals(run):
         far.append((path * roll).real)
     scale = 10 ** (-run.echo_db / 20) * rms / math.sqrt(power(far))
     far = [value * scale for value in far]
+    if run.echo_start_s is not None:
+        # The level is set on the whole path output first, so it holds for the part that is
+        # heard, and a start at or after the run's end leaves no far echo at all.
+        silent = min(frames, round(run.echo_start_s * SAMPLE_RATE))
+        far[:silent] = [0.0] * silent
 
     transmit = [value.real for value in analytic[offset:]]
     near = [0.0] * frames
@@ -160,14 +171,16 @@ class Result:
                          min(self.freq[part]), max(self.freq[part])))
         return rows
 
-    def acquisition(self):
-        # None when freq leaves the band in the last window, since nothing shows it stays.
+    def acquisition(self, start=0):
+        # Counted in windows from frame start. None when freq leaves the band in the last
+        # window, since nothing shows it stays.
         target = roll_freq(self.run.roll_hz)
-        misses = [n for n, value in enumerate(self.freq) if abs(value - target) > SETTLE]
+        after = self.freq[start:]
+        misses = [n for n, value in enumerate(after) if abs(value - target) > SETTLE]
         if not misses:
             return 0.0
         window = misses[-1] // WINDOW + 1
-        if window * WINDOW >= len(self.freq):
+        if window * WINDOW >= len(after):
             return None
         return window * WINDOW / SAMPLE_RATE
 
@@ -244,6 +257,78 @@ def hold_cell(pairs):
     return f"{loss:+6.1f} dB ({','.join(str(value) for value in ends)})"
 
 
+def seconds_text(value):
+    return "never" if value is None else f"{value:.1f} s"
+
+
+def late_echo_study(seeds, jobs):
+    start = round(LATE_START_S * SAMPLE_RATE)
+    pairs = tuple(dict.fromkeys(gain for _, gain in LATE_PAIRS))
+    levels = tuple(dict.fromkeys(level for level, _ in LATE_PAIRS))
+    runs = {}
+    for level, gain in tuple((level, LOOP_OFF) for level in levels) + LATE_PAIRS:
+        for seed in seeds:
+            runs[("late", level, *gain, seed)] = Run(
+                LATE_ROLL, level, *gain, seconds=LATE_SECONDS, seed=seed,
+                far_end_dbfs=FAR_END_DBFS, echo_start_s=LATE_START_S)
+    for level, gain in LATE_PAIRS:
+        for seed in seeds:
+            runs[("none", *gain, seed)] = Run(
+                LATE_ROLL, level, *gain, seconds=LATE_SECONDS, seed=seed,
+                far_end_dbfs=FAR_END_DBFS, echo_start_s=LATE_SECONDS)
+    with ProcessPoolExecutor(max_workers=jobs) as pool:
+        results = dict(zip(runs, pool.map(simulate, runs.values(), chunksize=1)))
+
+    print(f"Transmit 16-QAM at {TRANSMIT_BAUD} baud on 1,800 Hz, {TRANSMIT_DBFS} dBFS, "
+          f"mu-law; echo path {ECHO_PATH} at {FAR_DELAY} samples, bulk_delay {BULK_DELAY}, "
+          f"far_shift {FAR_SHIFT}; no near echo; far end at {FAR_END_DBFS:.0f} dBFS throughout; "
+          f"{LATE_SECONDS} s a run, seeds {seeds}")
+
+    print()
+    print(f"LATE FAR ECHO: roll {LATE_ROLL:+.0f} Hz (freq {roll_freq(LATE_ROLL):+.1f}), far echo "
+          f"from {LATE_START_S} s")
+    print("  before: largest |freq| from the call start to the echo's start, and mean freq over "
+          "the half second before it")
+    print(f"  re-acquisition: end of the first half-second window from the echo's start after "
+          f"which freq stays within {SETTLE} of the roll")
+    print("  end: mean freq over the last half second")
+    print("  residual: the far echo left in e (e less the far-end signal) in the last second, "
+          "against the far echo, with the loop on and off")
+    print("  level  k1/k2  seed   largest |freq|  mean freq  re-acquisition    end   "
+          "residual on     off")
+    for level, gain in tuple((level, LOOP_OFF) for level in levels) + LATE_PAIRS:
+        rows = []
+        for seed in seeds:
+            on = results[("late", level, *gain, seed)]
+            off = results[("late", level, *LOOP_OFF, seed)]
+            largest = max(abs(value) for value in on.freq[:start])
+            mean = sum(on.freq[start - WINDOW:start]) / WINDOW
+            end = sum(on.freq[-WINDOW:]) / WINDOW
+            rows.append((str(seed), largest, mean, on.acquisition(start), end,
+                         on.final_residual(), off.final_residual()))
+        times = [row[3] for row in rows]
+        target = roll_freq(LATE_ROLL)
+        rows.append(("worst", max(row[1] for row in rows),
+                     max((row[2] for row in rows), key=abs),
+                     None if None in times else max(times),
+                     max((row[4] for row in rows), key=lambda value: abs(value - target)),
+                     max(row[5] for row in rows), max(row[6] for row in rows)))
+        for seed, largest, mean, time, end, residual_on, residual_off in rows:
+            print(f"  {level:4.0f}   {gain[0]:2d}/{gain[1]:<2d}  {seed:5s}  {largest:10d}  "
+                  f"{mean:11.1f}  {seconds_text(time):>12s}  {end:7.1f}   {residual_on:7.1f} dB "
+                  f"{residual_off:6.1f} dB")
+
+    print()
+    print(f"NO FAR ECHO: {LATE_SECONDS} s with the far-end signal alone; largest |freq| and freq "
+          f"at the end")
+    print("  k1/k2  seed   largest |freq|  freq at end")
+    for gain in pairs:
+        for seed in seeds:
+            freq = results[("none", *gain, seed)].freq
+            largest = max(abs(value) for value in freq)
+            print(f"  {gain[0]:2d}/{gain[1]:<2d}  {seed:4d}  {largest:12d}  {freq[-1]:11d}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seconds", type=float, default=4.0)
@@ -259,8 +344,14 @@ def main():
                         metavar=("FIRST", "LAST"), help="loop_k1 range of the sweep")
     parser.add_argument("--detail", nargs="*", default=[],
                         help="gain pairs K1/K2 whose half-second windows are printed")
+    parser.add_argument("--late-echo", action="store_true",
+                        help="far echo starting in mid-run, and no far echo, with the far-end "
+                             "signal")
     arguments = parser.parse_args()
     jobs = max(1, min(arguments.jobs, 6))
+    if arguments.late_echo:
+        late_echo_study(arguments.seeds, jobs)
+        return
     conditions = arguments.far_end
     gains = (LOOP_OFF,) + sweep(*arguments.k1)
 

@@ -162,6 +162,7 @@ Not covered
   signal was run at -40 dBFS only.
 - Runs last 4 s, so a loop that leaves the roll after 4 s is not seen, and
   three seeds give no failure rate.
-- A far echo that starts in mid-run (review item R20) was not run.
+- A far echo that starts in mid-run (review item R20) was run later, in run
+  ``roll_late_echo``.
 - The study runs the model only. The RTL runs the loop in the bench's
   ``roll`` case for 64 frames, record for record against the model.
