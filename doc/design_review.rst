@@ -542,3 +542,122 @@ The phase resolution was derived, not simulated. ``sin16`` uses the top 8
 bits of ``phi``, so the rotation error is spread over 1.4 degrees. Once the
 taps absorb its mean, this puts a floor of about -43 dB under the far
 residual.
+
+Phase-roll loop review, third pass
+----------------------------------
+
+The third pass read the loop with ``freq`` given 7 fraction bits (R19), from
+the requirements and the specification alone, with a new review model written
+from the specification's arithmetic. Its line is band-limited noise at
+-21 dBFS, a far echo through a 5-tap path 6, 12 or 24 dB below it, shifted by
+the roll, an optional receive signal at -40 dBFS and no near echo, in runs of
+1 to 5 s. The law it read was ``freq = sat16(freq - rnd(pe * 2**7, loop_k2))``
+and ``phi = wrap16(phi + rnd(freq, 7) - rnd(pe, loop_k1))``. R22 and R24
+changed it to the law that the specification now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - A ``freq`` at the end of its range traps a weak echo. With 3/12 and the
+       far echo 24 dB below, ``freq`` started at 32,767 or -32,768 was still
+       at 30,600 to 31,700 after 5 s against rolls of +7, -7 and 0 Hz, and
+       nothing was cancelled (0.0 dB) in all six runs. From 12 Hz it stayed
+       near 9,000, while from 8 Hz it acquired in 3 s. Drift without a far
+       echo (R24) can bring it there.
+     - medium
+     - Resolved. ``freq`` is held within 14 bits, -8,192 to 8,191 (7.8 Hz),
+       just above the largest roll. In the review model every run from
+       either end recovered, at -23.2 to -28.8 dB, some into the mirror lock
+       (R23).
+     - model self-checks at both ends of the range; the bench's ``roll``
+       case takes ``freq`` to -8,192 and 8,191 record for record; the echo
+       stage check (``make check-echo``). A start at the range's end is not
+       a case of the project's roll study, since the chip has no way to set
+       ``freq``
+   * - R23
+     - The sign of the lock is not unique. With 6/14 at 6 dB below and a
+       +7 Hz roll, ``freq`` started at -8 Hz locked at -7,350 with -27.2 dB
+       left. Every run from a call's start locked with the right sign.
+     - low
+     - Resolved in the text. *Phase-roll loop* states the settled value from
+       a call's start only, and that the sign of ``freq`` is no measure of
+       the carrier error.
+     - nothing reads the sign of ``freq``
+   * - R24
+     - Ties of the frequency term rounded half up move ``freq`` down on a
+       ``pe`` of noise alone. With no far echo and the receive signal, 1/8
+       reached -9,204 to -15,279 after 5 s and 3/12 -641.
+     - low to medium
+     - Resolved. The frequency term rounds ties away from zero. In the
+       review model 1/8 then ended at -725 and 3/12 at -252 after 5 s.
+     - model self-check of the ties; the roll study's late-echo case (run
+       ``roll_late_fraction``)
+   * - R25
+     - ``pe * 2**7 + 2**(loop_k2 - 1)`` needs 24 bits. In 23 it overflows
+       for ``loop_k2`` of 8 and more, and ``pe`` = 32,767 at 8 gives -16,384
+       for +16,384.
+     - low to medium
+     - Resolved. The specification gives 24 bits, and the echo stage takes
+       the term in 24 bits.
+     - the echo stage check against the model on 20,000 random inputs,
+       saturated ``pe`` and every gain among them (``make check-echo``)
+   * - R26
+     - ``freq`` settles above the roll's exact value. At 7 Hz its mean was
+       7,354 to 7,358 against 7,340, since ``phi`` takes ``freq`` rounded to
+       whole steps and ``freq`` sits where the rounding averages to the
+       roll. The residual was the same as with a full-fraction ``phi``.
+     - low
+     - Resolved in the text: ``freq`` settles within half a step (64).
+     - the acquisition bound of 4 steps (512) allows it
+   * - R27
+     - ``loop_k1`` = 0 reads as a frozen ``phi``, while the law only holds
+       ``freq``. With ``freq`` at 7,340, ``phi`` keeps turning 57 a frame.
+     - low
+     - Resolved in the text of *Echo finishing* and the call-state map.
+     - model self-check with ``loop_k1`` = 0 and ``freq`` not 0
+   * - R28
+     - The acquisition bound was given as 0.5 Hz and as 4 steps, which are
+       524 and 512.
+     - low
+     - Resolved. It is given once, as 4 steps (512).
+     - roll study
+   * - R29
+     - For ``loop_k2`` of 8 and more ``freq`` still stops while ``|pe|`` is
+       under ``2**(loop_k2 - 8)``. No run stalled, since noise in ``pe``
+       dithers through it.
+     - low
+     - Resolved in the text.
+     - the roll study's stall list (run ``roll_study_fraction``)
+   * - R30
+     - Pairs with ``loop_k2`` less than five above ``loop_k1`` (1/1, 1/2,
+       1/3, 3/3) swing ``freq`` from end to end, with no overflow or wrong
+       sign.
+     - low
+     - Resolved in the text: such pairs are not used.
+     - none needed
+
+These cases were worked without a fault:
+
+- Call start. ``e * z_im`` is 0 while ``phi``, ``freq`` and the imaginary
+  taps are 0, and ``d * q`` starts the loop. ``pe`` first left 0 at frames
+  50 to 52, ``phi`` moved at 64 to 78 and ``freq`` at 80 to 88, in four runs
+  with and without the receive signal.
+- Acquisition from a call's start, 48 runs. 6/14 at 6 dB below acquired
+  ±7 Hz in 0.5 s (-26.1 to -29.1 dB left), 6/15 at 12 dB in 1.5 s, and
+  3/12 at 24 dB in 2.5 to 3.5 s. 1 Hz acquired in 0.5 s in every case, and
+  without a roll the loop stayed within 3 dB of the loop off in all 12 runs.
+- The arithmetic at the corners. ``freq`` at either end, ``pe`` saturated
+  and gains of 1 and 15 give the right sign after saturation, and
+  ``rnd(freq, 7)`` stays within ±256. The rounded shift done as a shift, an
+  increment and a shift equals the formula for every ``pe`` and gain.
+- Activation clears ``freq`` with its fraction bits, which lie inside its
+  field (reasoned).
+- Gains of 0. ``loop_k2`` = 0 holds ``freq``, and ``loop_k1`` = 0 holds it
+  whatever ``loop_k2`` is.

@@ -298,7 +298,8 @@ is written only by its owner.
    * - 0
      - 20:17, 24:21
      - ``loop_k1``, ``loop_k2``: phase and frequency gain of the phase-roll loop
-       as a right shift, 0 stops the term (``loop_k1`` at 0 stops both)
+       as a right shift, 0 stops the term (``loop_k1`` at 0 stops both
+       terms, and ``phi`` keeps turning at the held ``freq``)
      - host
    * - 0
      - 28:25, 32:29
@@ -340,7 +341,8 @@ is written only by its owner.
      - PCM port
    * - 2
      - 31:16, 47:32, 63:48
-     - ``e_prev`` (last residual), ``phi`` (far phase), ``freq`` (phase step)
+     - ``e_prev`` (last residual), ``phi`` (far phase), ``freq`` (phase step,
+       7 fraction bits)
      - echo stage
    * - 3
      - 15:0, 31:16
@@ -507,11 +509,15 @@ Echo finishing
 - ``far_err_re = sat16(mulq(e, c))``, ``far_err_im = sat16(mulq(-e, s))``.
 - ``d = (e + e_prev) >>> 1``, ``q = sat16(z_prev - z_re)`` and
   ``pe = sat16((e * z_im + d * q + 2**8) >>> 9)``.
-- ``freq = wrap16(freq - rnd(pe, loop_k2))``, then
-  ``phi = wrap16(phi + freq - rnd(pe, loop_k1))``, where
-  ``rnd(v, k) = (v + 2**(k - 1)) >>> k`` for ``k`` from 1 to 15 and
-  ``rnd(v, 0) = 0``. While ``loop_k1`` is 0 the frequency term is 0 as well,
-  whatever ``loop_k2`` holds.
+- ``freq = sat14(freq - rnda(pe * 2**7, loop_k2))``, then
+  ``phi = wrap16(phi + rnd(freq, 7) - rnd(pe, loop_k1))``, where
+  ``rnd(v, k) = (v + 2**(k - 1)) >>> k`` and
+  ``rnda(v, k) = (v + 2**(k - 1) - (v < 0)) >>> k`` for ``k`` from 1 to 15,
+  and both are 0 for ``k`` = 0. ``sat14`` holds ``freq`` within -8,192 to
+  8,191, sign-extended in its 16-bit field. ``pe * 2**7`` and its rounding
+  take 24 bits. While ``loop_k1`` is 0 the frequency term is 0 as well,
+  whatever ``loop_k2`` holds, so ``freq`` keeps its value and ``phi`` still
+  turns by ``rnd(freq, 7)`` each frame.
 - ``e_prev = e``, ``z_prev = z_re``.
 
 Phase-roll loop
@@ -544,38 +550,59 @@ the echo path, and they learn it only while ``phi`` moves.
   but shifts nothing in frequency, and the second term has no mean to pull
   ``freq`` back. The first term sees the taps lag behind the turn and does.
 
-The loop's terms are rounded because a floor shift of a ``pe`` that is mostly
-noise adds half an LSB to ``freq`` in every frame on average. With
-``loop_k1`` at 0 and ``loop_k2`` not 0 the loop has no damping and is unstable,
-so that setting stops the frequency term too.
+``freq`` holds 7 fraction bits below the phase step. Without them the
+frequency term moves ``freq`` only once ``pe`` reaches ``2**(loop_k2 - 1)``,
+so a small standing error stops it one to four steps from the roll (design
+review, R19), and the small gains that a far-end signal needs cannot be used.
+With them the term is exact up to ``loop_k2`` = 7, and above that it still
+stops while ``|pe|`` is under ``2**(loop_k2 - 8)`` (64 at 14), which the
+noise in ``pe`` dithers through. ``phi`` advances by ``freq`` rounded to
+whole steps, so ``freq`` settles where that rounding gives the roll's rate on
+average, within half a step (64) of its exact value.
 
-A far echo shifted up in frequency by ``f`` Hz makes ``freq`` settle at
-``f * 65536 / 8000``, and one shifted down at the negative of that.
+The frequency term rounds ties away from zero. Rounded half up, a ``pe`` that
+is only noise, with no far echo to hold the loop, moved ``freq`` down by up to
+a quarter of an LSB a frame (design review, R20). The phase term's bias only
+adds to the phase step, which ``freq`` takes up.
+
+``freq`` is held at 7.8 Hz either way, just above the largest roll that we
+design for. A loop pushed to the end of a wider range, by drift or a
+transient, could not pull in a weak far echo again (design review, third
+pass). With ``loop_k1`` at 0 and ``loop_k2`` not 0 the loop has no damping and
+is unstable, so that setting stops the frequency term too. Pairs with
+``loop_k2`` less than five above ``loop_k1`` swing ``freq`` from end to end
+and are not used.
+
+From a call's start, a far echo shifted up in frequency by ``f`` Hz makes
+``freq`` settle at ``f * 65536 * 128 / 8000``, and one shifted down at the
+negative of that. The mirror lock, with ``phi`` turning the other way and the
+imaginary taps negated, cancels the echo as well, and a loop that starts far
+on the wrong side can settle there. The sign of ``freq`` is therefore no
+measure of the link's carrier error.
 
 We design for rolls up to 7 Hz of either sign. The requirements give no rate.
 Carrier links leave a few hertz at most, and 7 Hz keeps a margin above that,
-while the loop's own range is far wider. ``freq`` counts in steps of
-8,000 / 65,536 = 0.122 Hz, so 7 Hz is ``freq`` = 57. A low roll of 1 Hz is
-judged as well, since the real taps alone follow it only in part.
+and the loop's range of 7.8 Hz covers it. A phase step is 8,000 / 65,536 =
+0.122 Hz and ``freq`` counts in 128ths of it, so 7 Hz is ``freq`` = 7,340
+(57.3 steps). A low roll of 1 Hz is judged as well, since the real taps alone
+follow it only in part.
 
 The loop gain grows with the square of the far echo level, because ``pe`` is a
 product of two signals. ``loop_k1`` sets the phase gain and ``loop_k2`` the
 frequency gain, each as a right shift from 1 to 15, and 0 stops its term. A
-damped loop takes ``loop_k2`` five or six above ``loop_k1``, and a weaker far
-echo wants a smaller ``loop_k1``. Without a far-end signal the reference
-model's roll study (run record ``roll_study``) found one pair at each level
-that acquires every stated roll in every seed and holds an echo without a
-roll within 3 dB of the loop off: 7/13 with the far echo 6 dB below the
-transmit signal, 4/9 at 12 dB and 1/7 at 24 dB (``loop_k1/loop_k2``). With a
-far-end signal at -40 dBFS no pair does both: the loop still cancels a roll
-to -10 to -24 dB, against 0 dB with the loop off, but costs 2 to 8 dB on an
-echo without a roll. The host keeps both gains at 0 until the far residual
-shows a roll, and sets the pair by the far echo level it measures.
+damped loop takes ``loop_k2`` five to nine above ``loop_k1``, and a weaker far
+echo wants a smaller ``loop_k1``. A far-end signal adds noise to ``pe``, which
+the smaller frequency gains (``loop_k2`` eight or nine above ``loop_k1``)
+average out. The reference model's roll study (run record
+``roll_study_fraction``) lists the pairs that acquire every stated roll in
+every seed and hold an echo without a roll within 3 dB of the loop off, with
+and without a far-end signal at -40 dBFS. The host sets the
+pair by the far echo level that it measures.
 
 The loop is judged by two figures over a run of seconds at a fixed roll:
 
 - the acquisition time, the first half-second window after which ``freq``
-  stays within 4 (0.5 Hz) of the roll, and
+  stays within 4 steps (512, 0.49 Hz) of the roll, and
 - the far residual, the power of the far echo left in ``e`` (``e`` less the
   far-end signal) against the power of the far echo in the last second,
   against the same case with both loop gains at 0.
