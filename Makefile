@@ -229,7 +229,7 @@ check-place-selftest: $(BUILD)/placed.def
 # The steps run in this order and each is counted. A step that needs the placed design is not
 # run once placement has failed, and counts as failed.
 CI_DIR    = $(PROJECT_DIR)/build/ci
-CI_STEPS  = check-model check-pads check-function place check-place equiv check-early \
+CI_STEPS  = check-model check-pads check-echo check-echo-selftest check-function place check-place equiv check-early \
   check-floorplan check-floorplan-selftest check-place-selftest
 CI_PLACED = check-place equiv check-early check-floorplan check-place-selftest
 
@@ -263,6 +263,32 @@ check-model:
 
 check-pads:
 	cd $(PROJECT_DIR) && python3 scripts/gen_pads.py --rtl rtl/laoag_dp.sv --check
+
+# The echo stage alone against the reference model's echo finishing, on random inputs that
+# reach every gain, saturation and rounding tie. The self-test spoils one expected freq.
+ECHO_DIR     = $(BUILD)/echo_check
+ECHO_SOURCES = $(PROJECT_DIR)/rtl/echo_stage.sv $(PROJECT_DIR)/rtl/sine_rom.sv $(PROJECT_DIR)/tests/echo/echo_tb.sv
+
+# $(call echo_run,CASE,GENERATOR_OPTIONS)
+define echo_run
+	@mkdir -p $(ECHO_DIR)
+	@python3 $(PROJECT_DIR)/tests/echo/gen_vectors.py --out $(ECHO_DIR)/$(1).txt $(2)
+	@printf '%s\n' $(ECHO_SOURCES) +vectors=$(ECHO_DIR)/$(1).txt > $(ECHO_DIR)/$(1).f
+	@$(call sim_run,$(ECHO_DIR)/$(1).f,echo_tb,$(ECHO_DIR)/$(1).log); echo $$? > $(ECHO_DIR)/$(1).status
+endef
+
+.PHONY: check-echo check-echo-selftest
+check-echo:
+	$(call echo_run,vectors,)
+	@grep -E "ECHO|MISMATCH" $(ECHO_DIR)/vectors.log | head -n 12
+	@[ "$$(cat $(ECHO_DIR)/vectors.status)" = 0 ] && grep -q "^ECHO PASS" $(ECHO_DIR)/vectors.log
+
+check-echo-selftest:
+	$(call echo_run,spoiled,--spoil 100)
+	@if [ "$$(cat $(ECHO_DIR)/spoiled.status)" = 0 ]; then echo "check-echo-selftest: the spoiled vector passed"; exit 1; fi
+	@grep -q "ECHO FAIL: 1 of 20000" $(ECHO_DIR)/spoiled.log \
+	  || { echo "check-echo-selftest: no 'ECHO FAIL: 1 of 20000'"; exit 1; }
+	@echo "check-echo-selftest: caught, $$(grep -m1 MISMATCH $(ECHO_DIR)/spoiled.log)"
 
 # The last line must be SIGNOFF PASS or PARTIAL. Rows in signoff/pending may stand.
 check-function:

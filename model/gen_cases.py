@@ -448,7 +448,8 @@ def detector_counts(states, finishes):
             shown = dict(saturated=echo.pe in (-32768, 32767),
                          opposite=echo.e * echo.z_im * echo.d * echo.q < 0,
                          held=not model.get_field(words, "loop_k1")
-                         and model.rnd(echo.pe, model.get_field(words, "loop_k2")) != 0)
+                         and model.rnd(echo.pe << model.FREQ_FRACTION,
+                                       model.get_field(words, "loop_k2")) != 0)
             for name, value in shown.items():
                 if value:
                     counts[name][call] = counts[name].get(call, 0) + 1

@@ -5,6 +5,8 @@ CALLS = 64
 RING = 512
 DELAY_LINE = 32
 MAX_DELAY = 480
+FREQ_FRACTION = 7                     # fraction bits of freq
+FREQ_BITS = 14                        # freq's range, within its 16-bit field
 
 
 # ARITHMETIC
@@ -38,6 +40,11 @@ def mulq(a, b):
 def rnd(value, shift):
     # A shift of 0 turns the term off instead of passing it at full weight.
     return (value + (1 << (shift - 1))) >> shift if shift else 0
+
+
+def rnd_away(value, shift):
+    # Ties round away from zero, so a term of noise alone has no mean.
+    return (value + (1 << (shift - 1)) - (value < 0)) >> shift if shift else 0
 
 
 # SINE TABLE
@@ -299,8 +306,8 @@ def echo_finish(acc_near, acc_far_re, acc_far_im, rx, e_prev, z_prev, phi, freq,
     pe = sat16((e * z_im + d * q + (1 << 8)) >> 9)
     # Without a phase term the frequency term would run undamped, so loop_k1 = 0 stops both.
     freq_shift = loop_k2 if loop_k1 else 0
-    freq = wrap16(freq - rnd(pe, freq_shift))
-    phi = wrap16(phi + freq - rnd(pe, loop_k1))
+    freq = sat(freq - rnd_away(pe << FREQ_FRACTION, freq_shift), FREQ_BITS)
+    phi = wrap16(phi + rnd(freq, FREQ_FRACTION) - rnd(pe, loop_k1))
     return EchoResult(y_near, y_far_re, y_far_im, z_re, z_im, e, far_err_re, far_err_im, d, q,
                       pe, phi, freq)
 

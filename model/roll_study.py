@@ -35,7 +35,8 @@ LATE_PAIRS = ((6.0, (7, 13)), (12.0, (4, 9)), (24.0, (1, 7)), (24.0, (1, 6)))
 
 
 def sweep(first, last):
-    return tuple((k1, k1 + step) for k1 in range(first, last + 1) for step in (5, 6))
+    return tuple((k1, k1 + step) for k1 in range(first, last + 1) for step in range(5, 10)
+                 if k1 + step <= 15)
 
 
 def far_end_level(text):
@@ -133,7 +134,7 @@ def simulate(run):
         chip.run_frame(frame)
         words = chip.calls[CALL].words
         residual.append(model.get_field(words, "e_prev"))
-        freq.append(model.get_field(words, "freq"))
+        freq.append(model.get_field(words, "freq") / (1 << model.FREQ_FRACTION))
     return Result(run, residual, freq, far, far_end)
 
 
@@ -151,7 +152,7 @@ def decibels(numerator, denominator):
 class Result:
     run: Run
     residual: list                    # e of each frame
-    freq: list
+    freq: list                        # in whole steps, with the fraction
     far: list
     far_end: list
 
@@ -201,7 +202,7 @@ class Result:
 def roll_check(on, off, margin_db):
     problems = []
     if on.acquisition() is None:
-        problems.append(f"freq ends at {on.freq[-1]}, not settled within {SETTLE} of "
+        problems.append(f"freq ends at {on.freq[-1]:.1f}, not settled within {SETTLE} of "
                         f"{roll_freq(on.run.roll_hz):.1f}")
     gain = off.final_residual() - on.final_residual()
     if gain < margin_db:
@@ -230,11 +231,11 @@ def print_windows(on, off):
     print(f"roll {run.roll_hz:+.0f} Hz (freq {roll_freq(run.roll_hz):+.1f}), far echo "
           f"{run.echo_db:.0f} dB below, loop_k1 {run.loop_k1}, loop_k2 {run.loop_k2}, "
           f"seed {run.seed}, {condition_text(run.far_end_dbfs)}")
-    print("    time   on: residual  freq  (window)      off: residual")
+    print("    time   on: residual    freq  (window)            off: residual")
     for index, (window, window_off) in enumerate(zip(on.windows(), off.windows())):
         residual, freq, low, high = window
-        span = f"({low} to {high})"
-        print(f"  {0.5 * (index + 1):4.1f} s   {residual:9.1f} dB {freq:5d}  {span:15s}"
+        span = f"({low:.1f} to {high:.1f})"
+        print(f"  {0.5 * (index + 1):4.1f} s   {residual:9.1f} dB {freq:7.1f}  {span:21s}"
               f"{window_off[0]:9.1f} dB")
     acquisition = on.acquisition()
     print(f"  acquisition {'none' if acquisition is None else f'{acquisition:.1f} s'}, last "
@@ -254,7 +255,7 @@ def hold_cell(pairs):
     # worst loss against the loop off over the seeds, and the freq values of the last frame
     loss = max(on.final_residual() - off.final_residual() for on, off in pairs)
     ends = sorted({on.freq[-1] for on, _ in pairs})
-    return f"{loss:+6.1f} dB ({','.join(str(value) for value in ends)})"
+    return f"{loss:+6.1f} dB ({','.join(f'{value:.1f}' for value in ends)})"
 
 
 def seconds_text(value):
@@ -314,7 +315,7 @@ def late_echo_study(seeds, jobs):
                      max((row[4] for row in rows), key=lambda value: abs(value - target)),
                      max(row[5] for row in rows), max(row[6] for row in rows)))
         for seed, largest, mean, time, end, residual_on, residual_off in rows:
-            print(f"  {level:4.0f}   {gain[0]:2d}/{gain[1]:<2d}  {seed:5s}  {largest:10d}  "
+            print(f"  {level:4.0f}   {gain[0]:2d}/{gain[1]:<2d}  {seed:5s}  {largest:10.1f}  "
                   f"{mean:11.1f}  {seconds_text(time):>12s}  {end:7.1f}   {residual_on:7.1f} dB "
                   f"{residual_off:6.1f} dB")
 
@@ -326,7 +327,7 @@ def late_echo_study(seeds, jobs):
         for seed in seeds:
             freq = results[("none", *gain, seed)].freq
             largest = max(abs(value) for value in freq)
-            print(f"  {gain[0]:2d}/{gain[1]:<2d}  {seed:4d}  {largest:12d}  {freq[-1]:11d}")
+            print(f"  {gain[0]:2d}/{gain[1]:<2d}  {seed:4d}  {largest:12.1f}  {freq[-1]:11.1f}")
 
 
 def main():
@@ -375,7 +376,7 @@ def main():
           f"far_shift {FAR_SHIFT}; near echo "
           f"{'none' if arguments.near is None else f'{arguments.near} dB below'}; "
           f"{arguments.seconds} s a run, seeds {arguments.seeds}; loop_k1 {arguments.k1[0]} to "
-          f"{arguments.k1[1]} with loop_k2 five and six above")
+          f"{arguments.k1[1]} with loop_k2 five to nine above, up to 15")
     print("Residual: the far echo left in e (e less the far-end signal) in the last second, "
           "against the far echo")
 
@@ -435,7 +436,7 @@ def main():
                         if value is None:
                             continue
                         print(f"  {level:4.0f} dB {roll:+3.0f} Hz  {gain[0]}/{gain[1]:<2d} "
-                              f"seed {seed}: freq {value} ({value - roll_freq(roll):+.1f}), "
+                              f"seed {seed}: freq {value:.1f} ({value - roll_freq(roll):+.1f}), "
                               f"{result.final_residual():6.1f} dB, cost "
                               f"{result.final_residual() - reference:+5.1f} dB")
 

@@ -166,20 +166,22 @@ def test_round_counts_of_the_worst_frame():
 def test_detector_hand_values():
     # phi = 0: s = 0, so z_im = 0 and only d * q counts.
     # z_re = floor((600 * 32767 + 2**14) / 2**15) = 600, e = 400, d = (400 + 301) >> 1 = 350,
-    # q = 1400 - 600 = 800, pe = (280000 + 256) >> 9 = 547, freq = 10 - ((547 + 128) >> 8) = 8,
-    # phi = 0 + 8 - ((547 + 4) >> 3) = -60
+    # q = 1400 - 600 = 800, pe = (280000 + 256) >> 9 = 547,
+    # freq = 10 - rnd(547 * 128, 8) = 10 - 70144 >> 8 = 10 - 274 = -264,
+    # phi = 0 + rnd(-264, 7) - rnd(547, 3) = (-200 >> 7) - (551 >> 3) = -2 - 68 = -70
     echo = model.echo_finish(0, 600 << 23, 0, 1000, 301, 1400, 0, 10, 3, 8)
     assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q, echo.pe) == (600, 0, 400, 350, 800, 547)
-    assert (echo.freq, echo.phi) == (8, -60)
+    assert (echo.freq, echo.phi) == (-264, -70)
     assert (echo.far_err_re, echo.far_err_im) == (400, 0)
 
     # Floors on the negative side: z_re = floor(-299.49) = -300, e = -500 - 100 + 300 = -300,
-    # d = -301 >> 1 = -151, pe = (-60400 + 256) >> 9 = -118, rnd(-118, 7) = -54 >> 7 = -1,
-    # rnd(-118, 2) = -116 >> 2 = -29
+    # d = -301 >> 1 = -151, pe = (-60400 + 256) >> 9 = -118,
+    # freq = 0 - rnd(-118 * 128, 7) = -(-15040 >> 7) = 118, rnd(-118, 2) = -116 >> 2 = -29,
+    # phi = 0 + rnd(118, 7) - rnd(-118, 2) = (182 >> 7) + 29 = 30
     echo = model.echo_finish(100 << 23, -300 << 23, 0, -500, -1, 100, 0, 0, 2, 7)
     assert (echo.y_near, echo.z_re, echo.e, echo.d, echo.q, echo.pe) == (100, -300, -300, -151,
                                                                             400, -118)
-    assert (echo.freq, echo.phi) == (1, 30)
+    assert (echo.freq, echo.phi) == (118, 30)
 
 
 def test_detector_terms_of_opposite_sign():
@@ -187,22 +189,26 @@ def test_detector_terms_of_opposite_sign():
     # z_re = (800 * 23170 + 2**14) >> 15 = 566, z_im = (1200 * 23170 + 2**14) >> 15 = 849,
     # e = 1000 - 566 = 434, d = (434 - 600) >> 1 = -83, q = 3566 - 566 = 3000,
     # e * z_im = 368466, d * q = -249000, pe = (119466 + 256) >> 9 = 233,
-    # freq = 10 - ((233 + 128) >> 8) = 9, phi = 8192 + 9 - ((233 + 4) >> 3) = 8172
+    # freq = 10 - rnd(233 * 128, 8) = 10 - (29952 >> 8) = 10 - 117 = -107,
+    # phi = 8192 + rnd(-107, 7) - rnd(233, 3) = 8192 + (-43 >> 7) - (237 >> 3) = 8192 - 1 - 29
+    # = 8162
     echo = model.echo_finish(0, 1000 << 23, 200 << 23, 1000, -600, 3566, 0x2000, 10, 3, 8)
     assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q) == (566, 849, 434, -83, 3000)
     assert echo.e * echo.z_im > 0 > echo.d * echo.q
-    assert (echo.pe, echo.freq, echo.phi) == (233, 9, 8172)
+    assert (echo.pe, echo.freq, echo.phi) == (233, -107, 8162)
     assert (echo.far_err_re, echo.far_err_im) == (307, -307)
 
     # phi = -0x2000: c = 23170, s = -23170.
     # z_re = (1200 * 23170 + 2**14) >> 15 = 849, z_im = floor(-565.17) = -566,
     # e = 500 - 849 = -349, d = -1349 >> 1 = -675, q = 1549 - 849 = 700,
     # e * z_im = 197534, d * q = -472500, pe = (-274966 + 256) >> 9 = floor(-536.5) = -537,
-    # freq = 0 - ((-537 + 64) >> 7) = 4, phi = -8192 + 4 - ((-537 + 2) >> 2) = -8054
+    # freq = 0 - rnd(-537 * 128, 7) = -(-68672 >> 7) = 537,
+    # phi = -8192 + rnd(537, 7) - rnd(-537, 2) = -8192 + (601 >> 7) - (-535 >> 2) = -8192 + 4 + 134
+    # = -8054
     echo = model.echo_finish(0, 1000 << 23, 200 << 23, 500, -1000, 1549, -0x2000, 0, 2, 7)
     assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q) == (849, -566, -349, -675, 700)
     assert echo.e * echo.z_im > 0 > echo.d * echo.q
-    assert (echo.pe, echo.freq, echo.phi) == (-537, 4, -8054)
+    assert (echo.pe, echo.freq, echo.phi) == (-537, 537, -8054)
 
 
 def test_detector_sum_rounded_once():
@@ -216,42 +222,105 @@ def test_detector_sum_rounded_once():
 
 def test_detector_sum_saturates():
     # z_im = 4000, e = d = 3000, q = 2000: the terms 12,000,000 and 6,000,000 each stay under
-    # 32767 * 2**9 but their sum gives 35156, which saturates. rnd(32767, 15) = 1 and
-    # rnd(-32768, 15) = -1.
+    # 32767 * 2**9 but their sum gives 35156, which saturates.
+    # freq = 0 - rnd(32767 * 128, 15) = -(4210560 >> 15) = -128,
+    # phi = 16384 + rnd(-128, 7) - rnd(32767, 15) = 16384 + (-64 >> 7) - 1 = 16382
     echo = model.echo_finish(0, 4000 << 23, 0, 3000, 3000, 2000, 0x4000, 0, 15, 15)
     assert (echo.z_re, echo.z_im, echo.e, echo.d, echo.q) == (0, 4000, 3000, 3000, 2000)
     assert (12000000 + 256) >> 9 < 32767 and (6000000 + 256) >> 9 < 32767
-    assert (echo.pe, echo.freq, echo.phi) == (32767, -1, 16382)
+    assert (echo.pe, echo.freq, echo.phi) == (32767, -128, 16382)
+
+    # freq = 0 - rnd(-32768 * 128, 15) = -(-4177920 >> 15) = 128,
+    # phi = 16384 + rnd(128, 7) - rnd(-32768, 15) = 16384 + 1 + 1 = 16386
     echo = model.echo_finish(0, 4000 << 23, 0, -3000, -3000, 2000, 0x4000, 0, 15, 15)
-    assert (echo.e, echo.d, echo.pe, echo.freq, echo.phi) == (-3000, -3000, -32768, 1, 16386)
+    assert (echo.e, echo.d, echo.pe, echo.freq, echo.phi) == (-3000, -3000, -32768, 128, 16386)
 
 
 def test_loop_k1_zero_stops_the_frequency_term():
-    # The opposite-sign case above, pe = 233. loop_k1 = 0 with loop_k2 = 8 leaves freq at 10, and
-    # loop_k2 = 0 still lets the phase term through.
-    arguments = (0, 1000 << 23, 200 << 23, 1000, -600, 3566, 0x2000, 10)
+    # The opposite-sign case above, pe = 233, with freq at 1280 (10 steps). loop_k1 = 0 with
+    # loop_k2 = 8 leaves freq at 1280 and phi = 8192 + rnd(1280, 7) = 8202, and loop_k2 = 0 still
+    # lets the phase term through: phi = 8192 + 10 - rnd(233, 3) = 8173.
+    arguments = (0, 1000 << 23, 200 << 23, 1000, -600, 3566, 0x2000, 1280)
     echo = model.echo_finish(*arguments, 0, 8)
-    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8202)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 1280, 8202)
     echo = model.echo_finish(*arguments, 0, 1)
-    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8202)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 1280, 8202)
     echo = model.echo_finish(*arguments, 3, 0)
-    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8173)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 1280, 8173)
     echo = model.echo_finish(*arguments, 0, 0)
-    assert (echo.pe, echo.freq, echo.phi) == (233, 10, 8202)
+    assert (echo.pe, echo.freq, echo.phi) == (233, 1280, 8202)
 
 
 def test_detector_saturation_and_wrap():
+    # freq = 0 - rnd(32767 * 128, 15) = -128, phi = rnd(-128, 7) - rnd(32767, 15) = -1 - 1 = -2
     echo = model.echo_finish(0, 0, 0, 32767, 32767, 32767, 0, 0, 15, 15)
     assert (echo.d, echo.q, echo.pe) == (32767, 32767, 32767)
-    assert (echo.freq, echo.phi) == (-1, -2)
-    echo = model.echo_finish(0, 0, 0, 32767, 32767, 32767, 0, -32768, 15, 15)
-    assert (echo.freq, echo.phi) == (32767, 32766)
+    assert (echo.freq, echo.phi) == (-128, -2)
+
+    # freq is held within 14 bits at both ends.
+    # -8192 - 128 gives -8192, phi = rnd(-8192, 7) - 1 = (-8128 >> 7) - 1 = -64 - 1 = -65
+    echo = model.echo_finish(0, 0, 0, 32767, 32767, 32767, 0, -8192, 15, 15)
+    assert (echo.freq, echo.phi) == (-8192, -65)
+    # pe = sat16((-32768 * 32767 + 256) >> 9) = -32768, a term of
+    # (-4194304 + 16384 - 1) >> 15 = -128, 8191 + 128 gives 8191,
+    # phi = rnd(8191, 7) - rnd(-32768, 15) = (8255 >> 7) + 1 = 65
+    echo = model.echo_finish(0, 0, 0, -32768, -32768, 32767, 0, 8191, 15, 15)
+    assert (echo.d, echo.q, echo.pe) == (-32768, 32767, -32768)
+    assert (echo.freq, echo.phi) == (8191, 65)
+
     echo = model.echo_finish(0, 32767 << 23, 0, 0, 0, -32768, 0, 0, 0, 0)
     assert echo.z_re == 32766 and echo.q == -32768
-    echo = model.echo_finish(0, 0, 0, 0, 0, 2000, 32767, 1, 4, 9)
-    assert (echo.q, echo.pe, echo.freq, echo.phi) == (2000, 0, 1, -32768)
-    echo = model.echo_finish(0, 0, 0, 0, 0, 0, -32768, -32768, 0, 0)
-    assert (echo.freq, echo.phi) == (-32768, 0)
+
+    # phi wraps both ways: 32767 + rnd(128, 7) = 32768, and -32768 + rnd(-8192, 7) = -32832.
+    echo = model.echo_finish(0, 0, 0, 0, 0, 2000, 32767, 128, 4, 9)
+    assert (echo.q, echo.pe, echo.freq, echo.phi) == (2000, 0, 128, -32768)
+    echo = model.echo_finish(0, 0, 0, 0, 0, 0, -32768, -8192, 0, 0)
+    assert (echo.freq, echo.phi) == (-8192, 32704)
+
+
+def test_frequency_term_ties_round_away_from_zero():
+    # No far echo, so z = 0. rx = e_prev = 16 and z_prev = 16 give pe = (256 + 256) >> 9 = 1,
+    # and rx = e_prev = -32 give d * q = -512 and pe = (-512 + 256) >> 9 = -1. At loop_k2 = 8
+    # the terms are (128 + 128) >> 8 = 1 and (-128 + 128 - 1) >> 8 = -1, where rounding half
+    # up gives 0 for the second, so that alternate frames drift freq down.
+    echo = model.echo_finish(0, 0, 0, 16, 16, 16, 0, 0, 4, 8)
+    assert (echo.pe, echo.freq) == (1, -1)
+    echo = model.echo_finish(0, 0, 0, -32, -32, 16, 0, 0, 4, 8)
+    assert (echo.pe, echo.freq) == (-1, 1)
+    assert model.rnd(-128, 8) == 0 and model.rnd_away(-128, 8) == -1
+
+    freq = 0
+    for frame in range(100):
+        rx = 16 if frame % 2 else -32
+        freq = model.echo_finish(0, 0, 0, rx, rx, 16, 0, freq, 4, 8).freq
+    assert freq == 0
+
+
+def test_small_pe_moves_freq():
+    # With no far echo z = 0 at any phi. rx = e_prev = 100 and z_prev = 102 give d = 100,
+    # q = 102 and pe = (10200 + 256) >> 9 = 20 in every frame.
+    echo = model.echo_finish(0, 0, 0, 100, 100, 102, 0, 0, 4, 10)
+    assert (echo.z_re, echo.z_im, echo.d, echo.q, echo.pe) == (0, 0, 100, 102, 20)
+    # freq = 0 - rnd(20 * 128, 10) = -(3072 >> 10) = -3, where the integer term rnd(20, 10) was 0.
+    assert echo.freq == -3 and model.rnd(20, 10) == 0
+
+    # At loop_k2 = 14 the term now needs pe of 64 rather than 2**13:
+    # rnd(20 * 128, 14) = 10752 >> 14 = 0 and rnd(64 * 128, 14) = 16384 >> 14 = 1.
+    echo = model.echo_finish(0, 0, 0, 100, 100, 102, 0, 0, 4, 14)
+    assert (echo.pe, echo.freq) == (20, 0)
+    echo = model.echo_finish(0, 0, 0, 128, 128, 256, 0, 0, 4, 14)
+    assert (echo.d, echo.q, echo.pe, echo.freq) == (128, 256, 64, -1)
+    assert model.rnd(64, 14) == 0
+
+    # 128 frames of pe = 64 take freq one whole step, to -128, where the integer law held 0.
+    # phi gets rnd(64, 4) = 4 off each frame, and rnd(-n, 7) = -1 for n = 65 to 128 from freq:
+    # phi = -4 * 128 - 64 = -576.
+    phi = freq = 0
+    for frame in range(128):
+        echo = model.echo_finish(0, 0, 0, 128, 128, 256, phi, freq, 4, 14)
+        assert echo.pe == 64
+        phi, freq = echo.phi, echo.freq
+    assert (freq, phi) == (-128, -576)
 
 
 # ECHO CONVERGENCE
@@ -332,8 +401,8 @@ SPECIFIED_FINISH = model.echo_finish
 
 
 def relooped(echo, pe, phi, freq, loop_k1, loop_k2):
-    freq = model.wrap16(freq - model.rnd(pe, loop_k2 if loop_k1 else 0))
-    phi = model.wrap16(phi + freq - model.rnd(pe, loop_k1))
+    freq = model.sat16(freq - model.rnd(pe << model.FREQ_FRACTION, loop_k2 if loop_k1 else 0))
+    phi = model.wrap16(phi + model.rnd(freq, model.FREQ_FRACTION) - model.rnd(pe, loop_k1))
     return dataclasses.replace(echo, pe=pe, freq=freq, phi=phi)
 
 
@@ -437,9 +506,10 @@ def test_acquisition_check_rejects_a_bad_detector(loop_runs, detector):
     assert [text.split()[0] for text in problems] == ["freq", "far"], problems
 
 
-# Without e * z_im the loop lets freq rest a step from 0, and the taps lose the echo while they
-# chase the turn of phi. The old detector holds 0 Hz trivially and is left to the 7 Hz check.
-@pytest.mark.parametrize("detector, seeds", [("time", [2]), ("reversed", [1, 2, 3])])
+# Without e * z_im the loop lets freq drift about two steps below 0 in seeds 1 and 3, and the
+# taps lose the echo while they chase the turn of phi. The old detector holds 0 Hz trivially and
+# is left to the 7 Hz check.
+@pytest.mark.parametrize("detector, seeds", [("time", [1, 3]), ("reversed", [1, 2, 3])])
 def test_hold_check_rejects_a_bad_detector(loop_runs, detector, seeds):
     problems = hold_problems(loop_runs, detector)
     assert sorted(problems) == seeds, problems
