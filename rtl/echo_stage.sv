@@ -38,15 +38,15 @@ module echo_stage (
 
   // CONTROL
 
-  logic [8:1] step;
+  logic [10:1] step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       done <= 1'b0;
     end else begin
-      step <= {step[7:1], start};
-      done <= step[8];
+      step <= {step[9:1], start};
+      done <= step[10];
     end
   end
 
@@ -244,36 +244,72 @@ module echo_stage (
     end
   end
 
-  // STEP 8: PHASE-ROLL LOOP
-  // The rounded shift by k is a shift by k - 1, an increment and one more shift, which keeps
-  // the adder out of the shifter's input. A gain of 0 shifts by 15 and its term is dropped.
-  // A phase gain of 0 drops the frequency term too, since that loop has no damping.
+  // STEPS 8 TO 10: PHASE-ROLL LOOP
+  // freq carries 7 fraction bits, so its term is pe * 2**7 shifted down by loop_k2 and rounded
+  // half away from zero, which leaves no drift on a pe that is only noise. A rounded shift by k
+  // is a shift by k - 1, an increment and one more shift, and a negative value is first made
+  // one smaller, so that its ties round down. A gain of 0 shifts by 15 and its term is dropped.
+  // A phase gain of 0 drops the frequency term too, since that loop has no damping. freq is
+  // held within 14 bits, and phi takes the new freq rounded to whole steps.
 
   logic signed [23:0] pe_wide;
   logic signed [15:0] pe;
   logic signed [15:0] phase_part;
-  logic signed [15:0] freq_part;
   logic signed [16:0] phase_round;
-  logic signed [16:0] freq_round;
   logic signed [15:0] phase_term;
-  logic signed [15:0] freq_term;
-  logic signed [15:0] freq_value;
 
   assign pe_wide = product[32:9];
   assign pe = sat16(pe_wide);
   assign phase_part = pe >>> (loop_k1_q - 4'd1);
-  assign freq_part = pe >>> (loop_k2_q - 4'd1);
   assign phase_round = phase_part + 17'sd1;
-  assign freq_round = freq_part + 17'sd1;
   assign phase_term = (loop_k1_q == 4'd0) ? 16'sd0 : phase_round[16:1];
-  assign freq_term = (loop_k1_q == 4'd0 || loop_k2_q == 4'd0) ? 16'sd0 : freq_round[16:1];
-  assign freq_value = freq_q - freq_term;
+
+  logic signed [15:0] pe_q;
+  logic signed [15:0] phase_term_q;
 
   always_ff @(posedge clk) begin
     if (step[8]) begin
       far_err_im <= mac[30:15];
-      freq_next <= freq_value;
-      phi_next <= phi_q + freq_value - phase_term;
+      pe_q <= pe;
+      phase_term_q <= phase_term;
+    end
+  end
+
+  logic signed [16:0] pe_less;
+  logic signed [23:0] pe_scaled;
+  logic signed [23:0] freq_part;
+  logic signed [23:0] freq_round;
+  logic signed [22:0] freq_term;
+  logic signed [23:0] freq_sum;
+
+  assign pe_less = pe_q - 17'sd1;
+  assign pe_scaled = pe_q[15] ? {pe_less, 7'h7F} : {pe_q[15], pe_q, 7'h00};
+  assign freq_part = pe_scaled >>> (loop_k2_q - 4'd1);
+  assign freq_round = freq_part + 24'sd1;
+  assign freq_term = (loop_k1_q == 4'd0 || loop_k2_q == 4'd0) ? 23'sd0 : freq_round[23:1];
+  assign freq_sum = freq_q - freq_term;
+
+  always_ff @(posedge clk) begin
+    if (step[9]) begin
+      if (freq_sum > 24'sd8191) begin
+        freq_next <= 16'sd8191;
+      end else if (freq_sum < -24'sd8192) begin
+        freq_next <= -16'sd8192;
+      end else begin
+        freq_next <= freq_sum[15:0];
+      end
+    end
+  end
+
+  logic signed [10:0] freq_steps_round;
+  logic signed [9:0]  freq_steps;
+
+  assign freq_steps_round = (freq_next >>> 6) + 11'sd1;
+  assign freq_steps = freq_steps_round[10:1];
+
+  always_ff @(posedge clk) begin
+    if (step[10]) begin
+      phi_next <= phi_q + {{6{freq_steps[9]}}, freq_steps} - phase_term_q;
     end
   end
 
