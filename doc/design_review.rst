@@ -245,6 +245,10 @@ later stage of the flow say so.
        6 dB below (5 and 11, then 8 and 14, from 2.0 s) and at 12 dB below
        (3 and 8, then 6 and 13, from 2.5 s), but not at 24 dB below (1 and
        7, then 3 and 10 or 4 and 10, swings of up to 14).
+       Resolved in commit ``b82a4f6``, without a change of gains in a call:
+       with the fraction bits of R19 the smaller frequency gains work, and
+       with a receive signal at -40 dBFS 6/15 passes at 6 and 12 dB below
+       and 3/12 at 24 dB below in every seed (run ``roll_study_fraction``).
      - roll study with the listed conditions (*Reference model*, Roll study)
    * - R17
      - The sign of a roll is not defined, so a testbench cannot tell whether
@@ -302,7 +306,9 @@ later stage of the flow say so.
      - the roll study lists each run whose ``freq`` stalls one to four
        steps from the roll: 51 of 504 runs with the loop on and no far-end
        signal, with a cost of up to 4.6 dB at 0 Hz and 15.5 dB at 1 Hz (run
-       ``roll_study``). Still open
+       ``roll_study``). Resolved in commit ``b82a4f6``: ``freq`` has 7
+       fraction bits inside its 16-bit field, and no run of 2,448 with the
+       loop on stalls (run ``roll_study_fraction``)
    * - R20
      - ``rnd`` rounds half up, so on a ``pe`` that is mostly noise the
        frequency term still moves ``freq`` by ``2**-(loop_k2 + 1)`` a frame
@@ -325,7 +331,10 @@ later stage of the flow say so.
        ``roll_late_echo``). 1/7 and 1/6 took ``freq`` to -200 to -627 in
        10 s without a far echo, and after an echo from 6 s two of six runs
        were not back at the roll 4 s later. 7/13 and 4/9 left ``freq`` at 0.
-       Still open
+       Resolved in commit ``b82a4f6`` with R19, R22 and R24: at the pairs
+       that the study now takes, 6/15 keeps ``freq`` within 0.1 step of 0
+       and 3/12 within 12.3 steps over 10 s, and both take up a late echo as
+       one at a call's start (run ``roll_late_fraction``)
    * - R21
      - The far residual is the power of ``e`` against the far echo, and
        ``e`` contains the receive signal. With a receive signal at -40 dBFS
@@ -598,7 +607,7 @@ changed it to the law that the specification now gives.
      - Resolved. The frequency term rounds ties away from zero. In the
        review model 1/8 then ended at -725 and 3/12 at -252 after 5 s.
      - model self-check of the ties; the roll study's late-echo case (run
-       ``roll_late_fraction``)
+       ``roll_late_fraction``: 3/12 drifted by up to 12.3 steps in 10 s)
    * - R25
      - ``pe * 2**7 + 2**(loop_k2 - 1)`` needs 24 bits. In 23 it overflows
        for ``loop_k2`` of 8 and more, and ``pe`` = 32,767 at 8 gives -16,384

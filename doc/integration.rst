@@ -400,11 +400,12 @@ Known limits
 ------------
 
 - The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change nothing that the specification defines at the pins.
-- The phase-roll loop's gains must suit the far echo level, and with a
-  far-end signal present no pair both acquires the stated rolls and holds a
-  call without a roll: the loop then costs 2 to 8 dB on a call without a roll
-  (run ``roll_study``). The host keeps both gains at 0 until the far residual
-  shows a roll. ``freq`` can stall one to four steps from the roll.
+- The phase-roll loop's gains must suit the far echo level. The host sets
+  ``loop_k1/loop_k2`` to 6/15 for a far echo 6 to 12 dB below the transmit
+  signal and 3/12 for one 24 dB below, with or without a far-end signal
+  (run ``roll_study_fraction``). At 24 dB below with a far-end signal the
+  loop leaves about -12.5 dB of a rolling echo, and without a far echo
+  ``freq`` drifts slowly within its 7.8 Hz range.
 - The kit's extra DRC rule sets, latch-up rules among them, were not run on
   the whole chip. In run ``signoff_decap`` four of them found nothing, and
   two were still running after hours, read flat.

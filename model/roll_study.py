@@ -31,7 +31,7 @@ FAR_END_DBFS = -40.0
 LATE_SECONDS = 10.0
 LATE_START_S = 6.0
 LATE_ROLL = 7.0
-LATE_PAIRS = ((6.0, (7, 13)), (12.0, (4, 9)), (24.0, (1, 7)), (24.0, (1, 6)))
+LATE_PAIRS = ((6.0, (6, 15)), (12.0, (6, 15)), (24.0, (3, 12)), (24.0, (1, 7)))
 
 
 def sweep(first, last):
