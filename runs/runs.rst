@@ -251,3 +251,12 @@ later runs are held to it within 2%.
      - none
      - not routed
      - none
+   * - ``signoff_fraction``, RTL of ``b82a4f6`` (fraction bits on ``freq``)
+     - sealed and filled GDS with decap, whole sign-off, verdict OPEN (mutants);
+       clock report missed the slow insertion delay (3.757 ns)
+     - +1.088 (sign-off, func slow; shift slow +1.387)
+     - 0.0
+     - +0.069 (fast)
+     - 11 tracks
+     - 0 router violations, routing check passed
+     - 5,350,339
