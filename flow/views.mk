@@ -9,6 +9,8 @@ VIEWS_ENV = VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_DEF=$(RESULTS)/6_final.def VIE
   VIEWS_SDC="$(addprefix $(PROJECT_DIR)/constraints/laoag_dp_,func.sdc shift.sdc)" \
   VIEWS_SIGNOFF_REPORT=$(SIGNOFF_DIR)/laoag_dp/report.json VIEWS_RCX=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
   VIEWS_CORNERS="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" VIEWS_SLOW_LIBS="$(SLOW_LIBS)" \
+  VIEWS_CAP_SCALE="slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88" \
+  VIEWS_SCALE_SPEF=$(PROJECT_DIR)/scripts/scale_spef.py \
   VIEWS_TYP_LIBS="$(TYP_LIBS)" VIEWS_FAST_LIBS="$(FAST_LIBS)" VIEWS_LEFS="$(LAYOUT_LEFS)" \
   VIEWS_HOOK=$(VIEWS_HOOK) VIEWS_THREADS=$(LAYOUT_THREADS)
 
@@ -23,7 +25,7 @@ endef
 views:
 	@mkdir -p $(VIEWS)
 	@VIEWS_OUT=$(VIEWS) $(VIEWS_ENV) $(LAYOUT_RUN) $(PROJECT_DIR)/flow/views.tcl > $(VIEWS)/views.log 2>&1; \
-	  status=$$?; grep -E "^(Error|SIGNED|SAME|Sign-off|Session|View|Slack|Note)" $(VIEWS)/views.log; \
+	  status=$$?; grep -E "^(Error|SIGNED|SAME|scale_spef|Sign-off|Session|View|Slack|Note)" $(VIEWS)/views.log; \
 	  [ $$status -eq 0 ] || { echo "views: failed, see $(VIEWS)/views.log"; exit 1; }
 	$(call views_read,$(VIEWS))
 

@@ -67,11 +67,21 @@ if {[info exists ::env(VIEWS_SESSION)]} {
     }
 
     spef {
+      # The kit's rules are nominal, so the slow and fast files take their capacitance times
+      # the factors that the sign-off applies to them, and resistance as extracted.
       read_db $::env(VIEWS_DB)
       define_process_corner -ext_model_index 0 $corner
+      set factor [dict get $::env(VIEWS_CAP_SCALE) $corner]
       timed ${top}_$corner.spef {
         extract_parasitics -ext_model_file $::env(VIEWS_RCX)
-        write_spef $out/${top}_$corner.spef
+        if {$factor == 1.0} {
+          write_spef $out/${top}_$corner.spef
+        } else {
+          write_spef $out/${top}_$corner.nominal.spef
+          puts [exec python3 $::env(VIEWS_SCALE_SPEF) --factor $factor \
+            $out/${top}_$corner.nominal.spef $out/${top}_$corner.spef]
+          file delete $out/${top}_$corner.nominal.spef
+        }
       }
     }
 
@@ -183,7 +193,7 @@ foreach {session corner} $sessions {
       dict set times $view $time
     } elseif {[regexp {^worst slack (max|min) (\S+)} $line -> side slack]} {
       puts [format "Slack %-4s %-16s %s ns" $side $corner $slack]
-    } elseif {[string match {SAME *} $line]} {
+    } elseif {[string match {SAME *} $line] || [string match {scale_spef: *} $line]} {
       puts $line
     } elseif {[string match {\[WARNING *} $line]} {
       dict lappend notes $name $line
