@@ -7,8 +7,12 @@ sends soft symbols to the DSPs on a host port with a forwarded clock. These
 notes give what the board and the package must provide and what the chip does
 at its pins.
 
-This release is the RTL frozen at commit ``00bf1ee`` as run ``signoff_eco`` took it
-to a sealed and filled GDS. That run ended open on the mutants check alone, so the chip is not signed off (Known limits).
+Release 1.0 (tag ``v1.0``) is the RTL of commit ``00bf1ee`` as run ``signoff_eco`` took it
+to a sealed and filled GDS. These notes follow the RTL frozen since at commit ``b82a4f6``, with
+fraction bits on the phase-roll loop's ``freq``, as run ``signoff_fraction`` took it to a sealed
+and filled GDS. That run ended open on the mutants check alone, and the project's clock report
+missed the insertion delay at the slow corner, which the skew bound of commit ``5d0405c`` mends
+without a whole sign-off yet, so the chip is not signed off (Known limits).
 
 Package and pinout
 ------------------
@@ -145,7 +149,7 @@ depends on one.
 Power
 -----
 
-The power figure is the sign-off's, from run ``signoff_eco``. It runs the
+The power figure is the sign-off's, from run ``signoff_fraction``. It runs the
 bench's ``workload`` case on the final netlist with extracted parasitics, in
 ``func``, with ``clk`` at 11.428 ns and the constraints' loads (10 pF on every
 output). The sign-off configuration names no corner for power, so the
@@ -365,7 +369,7 @@ Not checked).
 Figures
 -------
 
-The figures below come from run ``signoff_eco``, the whole sign-off of the frozen
+The figures below come from run ``signoff_fraction``, the whole sign-off of the frozen
 RTL, and renew at each release run.
 
 .. list-table::
@@ -376,30 +380,30 @@ RTL, and renew at each release run.
    * - verdict
      - SIGNOFF OPEN, with 27 checks passed and the mutants check open
    * - power, ``func``, typical corner, bench ``workload``
-     - 26.3 mW
+     - 28.3 mW
    * - static drop on ``VDD``, against 3% of the supply
-     - 0.20% (2.45 mV)
+     - 0.18% (2.18 mV)
    * - static drop on ``VSS``, against 3% of the supply
-     - 0.16% (1.90 mV)
+     - 0.16% (1.88 mV)
    * - decap cells
-     - 168,241 cells, 2.10 mm2
+     - 167,893 cells, 2.09 mm2
    * - worst slack in ``func``, setup (slow) and hold (fast)
-     - +1.135 ns and +0.079 ns
+     - +1.088 ns and +0.069 ns
    * - worst slack in ``shift``, setup (slow) and hold (fast)
-     - +0.900 ns and +0.079 ns
+     - +1.387 ns and +0.069 ns
    * - worst frame, bench ``workload``, two lanes
      - 9,832 of 10,937 ``clk`` cycles
    * - mutants caught over all modules, against a bar of 26
      - 25 of 30
    * - cells, by the sign-off's count
-     - 47,237, against about 32,000 planned
+     - 47,346, against about 32,000 planned
    * - Pad.fR markers at the bond pads, noted and not counted
      - 970
 
 Known limits
 ------------
 
-- The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change nothing that the specification defines at the pins.
+- The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change nothing that the specification defines at the pins. The clock report of ``signoff_fraction`` missed the slow insertion delay (3.757 ns against 3.5 ns), mended by the skew bound of ``5d0405c`` (3.022 ns, run ``clock_skew_050``), whose layout has not had a whole sign-off.
 - The phase-roll loop's gains must suit the far echo level. The host sets
   ``loop_k1/loop_k2`` to 6/15 for a far echo 6 to 12 dB below the transmit
   signal and 3/12 for one 24 dB below, with or without a far-end signal
