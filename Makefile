@@ -120,6 +120,15 @@ roll-study-late:
 	  > $(ROLL_STUDY_DIR)/late_echo.txt
 	@cat $(ROLL_STUDY_DIR)/late_echo.txt
 
+# MUTANT PROBE
+# Replays one mutant of the last whole sign-off at faster PCM clocks than the cases' own and
+# reports whether the host outputs change; needs that run's mutants folder. Not in CI.
+MUTANTS_DIR ?= $(PROJECT_DIR)/build/signoff/laoag_dp/mutants
+MUTANT ?= 21
+.PHONY: mutant-probe
+mutant-probe:
+	cd $(PROJECT_DIR) && tests/mutant_probe/run.sh $(MUTANTS_DIR) $(PROJECT_DIR)/build/mutant_probe/$(MUTANT) $(MUTANT)
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \

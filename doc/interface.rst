@@ -143,7 +143,20 @@ core is busy skips that frame and sets ``STATUS.OVERRUN``. One that arrives
 while the core performs an activation or window access between frames waits
 for that work and is not an overrun. A bench may run
 ``pcm_clk`` faster than 2.048 MHz when few calls are active, as long as each
-frame is longer than the core's frame.
+frame is longer than the core's frame and each call's new samples land after
+its echo finishing in the running frame; the case generator checks both, with a
+margin of 64 cycles on the second. A frame longer than the core's is not enough
+on its own: a pair that lands before its call's finishing waits up to 96
+cycles, is then written over the ``rx`` that the finishing has not yet read,
+and holds up the pairs behind it. The port's queue holds four slots, so when
+slots come faster than such waits let them out, it fills and drops slots, and a
+frame that lost a slot is not reported to the core (by the port's logic): it
+is not processed and sets no status bit. With one call active (the
+``eq_single`` case) the records differ from the model from ``pcm_clk`` at
+25 MHz (a 20 ns half period, a frame of about 900 cycles) and slots are
+dropped from 38.5 MHz (13 ns, about 580 cycles), against a core frame of about
+250 cycles by the formula above (run ``mutants_pcm_probe``). At 2.048 MHz
+slots are 342 cycles apart and neither can happen.
 
 SPI register port
 -----------------

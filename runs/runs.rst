@@ -260,3 +260,12 @@ later runs are held to it within 2%.
      - 11 tracks
      - 0 router violations, routing check passed
      - 5,350,339
+   * - ``mutants_pcm_probe``, the survivors at the cases' own and ten faster PCM
+       clocks (no output changed; slots dropped from 38.5 MHz with one call)
+     - simulation of the sign-off's mutated netlist and the RTL
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
