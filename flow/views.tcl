@@ -62,8 +62,36 @@ if {[info exists ::env(VIEWS_SESSION)]} {
       puts $channel "netlist_pg\t[llength [$block getInsts]]"
       close $channel
 
-      # Each routing layer in use is blocked over the whole die.
-      timed $top.lef { write_abstract_lef -bloat_occupied_layers $out/$top.lef }
+      # Each routing layer in use is blocked over the whole die, but for the pins: on the pins'
+      # layer and every routing layer above it, each pin's footprint is cut out of the
+      # obstruction with that layer's minimum spacing around it, so it stays open from above.
+      timed $top.lef {
+        write_abstract_lef -bloat_occupied_layers $out/$top.blocked.lef
+        set tech [[ord::get_db] getTech]
+        set micron [expr {double([$tech getDbUnitsPerMicron])}]
+        set lowest {}
+        foreach bterm [$block getBTerms] {
+          foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+              set level [[$box getTechLayer] getRoutingLevel]
+              if {$lowest eq {} || $level < $lowest} {
+                set lowest $level
+              }
+            }
+          }
+        }
+        if {$lowest eq {}} {
+          error "the layout has no pin shapes"
+        }
+        set margins {}
+        foreach layer [$tech getLayers] {
+          if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest} {
+            lappend margins --margin [$layer getName]=[expr {[$layer getSpacing] / $micron}]
+          }
+        }
+        puts [exec python3 $::env(VIEWS_OPEN_PINS) {*}$margins $out/$top.blocked.lef $out/$top.lef]
+        file delete $out/$top.blocked.lef
+      }
     }
 
     spef {
@@ -193,7 +221,8 @@ foreach {session corner} $sessions {
       dict set times $view $time
     } elseif {[regexp {^worst slack (max|min) (\S+)} $line -> side slack]} {
       puts [format "Slack %-4s %-16s %s ns" $side $corner $slack]
-    } elseif {[string match {SAME *} $line] || [string match {scale_spef: *} $line]} {
+    } elseif {[string match {SAME *} $line] || [string match {scale_spef: *} $line]
+              || [string match {lef_open_pins: *} $line]} {
       puts $line
     } elseif {[string match {\[WARNING *} $line]} {
       dict lappend notes $name $line

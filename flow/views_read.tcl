@@ -55,6 +55,34 @@ if {[info exists ::env(VIEWS_SESSION)]} {
       foreach box [$master getObstructions] {
         lappend blocked [[$box getTechLayer] getName]
       }
+
+      # Each pin must stay open from above: no obstruction on its layer or any routing layer
+      # over it may reach into the pin's shape.
+      set open 0
+      foreach pin [$master getMTerms] {
+        foreach mpin [$pin getMPins] {
+          foreach shape [$mpin getGeometry] {
+            set level [[$shape getTechLayer] getRoutingLevel]
+            set covered {}
+            foreach box [$master getObstructions] {
+              set layer [$box getTechLayer]
+              if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $level} {
+                continue
+              }
+              if {[$box xMin] < [$shape xMax] && [$box xMax] > [$shape xMin]
+                  && [$box yMin] < [$shape yMax] && [$box yMax] > [$shape yMin]} {
+                lappend covered [$layer getName]
+              }
+            }
+            if {[llength $covered] > 0} {
+              puts "FAULT lef: obstruction on [join [lsort -unique $covered] {, }] covers pin [$pin getName]"
+            } else {
+              incr open
+            }
+          }
+        }
+      }
+      puts "FACT open_pin_shapes $open"
       foreach layer [[[ord::get_db] getTech] getLayers] {
         if {[$layer getType] eq "ROUTING" && [lsearch -exact $blocked [$layer getName]] < 0} {
           puts "FAULT lef: no obstruction on [$layer getName]"
