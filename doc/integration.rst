@@ -9,10 +9,10 @@ at its pins.
 
 Release 1.0 (tag ``v1.0``) is the RTL of commit ``00bf1ee`` as run ``signoff_eco`` took it
 to a sealed and filled GDS. These notes follow the RTL frozen since at commit ``b82a4f6``, with
-fraction bits on the phase-roll loop's ``freq``, as run ``signoff_fraction`` took it to a sealed
-and filled GDS. That run ended open on the mutants check alone, and the project's clock report
-missed the insertion delay at the slow corner, which the skew bound of commit ``5d0405c`` mends
-without a whole sign-off yet, so the chip is not signed off (Known limits).
+fraction bits on the phase-roll loop's ``freq``, as run ``signoff_skew`` (commit ``2d3f8b7``,
+with the clock tree's skew bound of ``5d0405c``) took it to a sealed and filled GDS. That run
+ended open on the mutants check alone, with every script of the project passing, so the chip is
+not signed off (Known limits).
 
 Package and pinout
 ------------------
@@ -149,7 +149,7 @@ depends on one.
 Power
 -----
 
-The power figure is the sign-off's, from run ``signoff_fraction``. It runs the
+The power figure is the sign-off's, from run ``signoff_skew``. It runs the
 bench's ``workload`` case on the final netlist with extracted parasitics, in
 ``func``, with ``clk`` at 11.428 ns and the constraints' loads (10 pF on every
 output). The sign-off configuration names no corner for power, so the
@@ -369,7 +369,7 @@ Not checked).
 Figures
 -------
 
-The figures below come from run ``signoff_fraction``, the whole sign-off of the frozen
+The figures below come from run ``signoff_skew``, the whole sign-off of the frozen
 RTL, and renew at each release run.
 
 .. list-table::
@@ -380,17 +380,17 @@ RTL, and renew at each release run.
    * - verdict
      - SIGNOFF OPEN, with 27 checks passed and the mutants check open
    * - power, ``func``, typical corner, bench ``workload``
-     - 28.3 mW
+     - 28.4 mW
    * - static drop on ``VDD``, against 3% of the supply
-     - 0.18% (2.18 mV)
+     - 0.18% (2.16 mV)
    * - static drop on ``VSS``, against 3% of the supply
-     - 0.16% (1.88 mV)
+     - 0.16% (1.86 mV)
    * - decap cells
-     - 167,893 cells, 2.09 mm2
+     - 168,136 cells, 2.10 mm2
    * - worst slack in ``func``, setup (slow) and hold (fast)
-     - +1.088 ns and +0.069 ns
+     - +1.222 ns and +0.071 ns
    * - worst slack in ``shift``, setup (slow) and hold (fast)
-     - +1.387 ns and +0.069 ns
+     - +1.886 ns and +0.071 ns
    * - worst frame, bench ``workload``, two lanes
      - 9,832 of 10,937 ``clk`` cycles
    * - mutants caught over all modules, against a bar of 26
@@ -403,7 +403,8 @@ RTL, and renew at each release run.
 Known limits
 ------------
 
-- The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change nothing that the specification defines at the pins. The clock report of ``signoff_fraction`` missed the slow insertion delay (3.757 ns against 3.5 ns), mended by the skew bound of ``5d0405c`` (3.022 ns, run ``clock_skew_050``), whose layout has not had a whole sign-off.
+- The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change no output in the bench's cases at their own PCM clocks or at ten faster ones (run ``mutants_pcm_probe``).
+- A bench's PCM clock far above 2.048 MHz can put a call's samples ahead of its finishing; the chip then leaves the model, and beyond that its four-slot PCM queue drops slots and the frame is lost without a status bit (*Laoag-DP interface*, frame timing). At 2.048 MHz this cannot arise.
 - The phase-roll loop's gains must suit the far echo level. The host sets
   ``loop_k1/loop_k2`` to 6/15 for a far echo 6 to 12 dB below the transmit
   signal and 3/12 for one 24 dB below, with or without a far-end signal

@@ -269,3 +269,12 @@ later runs are held to it within 2%.
      - none
      - not routed
      - none
+   * - ``signoff_skew``, commit ``2d3f8b7`` (skew bound 0.5 ns)
+     - sealed and filled GDS with decap, whole sign-off, verdict OPEN (mutants);
+       every project script passed, the clock report included
+     - +1.222 (sign-off, func slow; shift slow +1.886)
+     - 0.0
+     - +0.071 (fast)
+     - 22 tracks
+     - 0 router violations, routing check passed
+     - 5,343,896
