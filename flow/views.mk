@@ -11,6 +11,7 @@ VIEWS_ENV = VIEWS_DB=$(RESULTS)/6_final.odb VIEWS_DEF=$(RESULTS)/6_final.def VIE
   VIEWS_CORNERS="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C" VIEWS_SLOW_LIBS="$(SLOW_LIBS)" \
   VIEWS_CAP_SCALE="slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88" \
   VIEWS_SCALE_SPEF=$(PROJECT_DIR)/scripts/scale_spef.py VIEWS_OPEN_PINS=$(PROJECT_DIR)/scripts/lef_open_pins.py \
+  VIEWS_IO_SUPPLY=$(PROJECT_DIR)/scripts/lib_io_supply.py \
   VIEWS_TYP_LIBS="$(TYP_LIBS)" VIEWS_FAST_LIBS="$(FAST_LIBS)" VIEWS_LEFS="$(LAYOUT_LEFS)" \
   VIEWS_HOOK=$(VIEWS_HOOK) VIEWS_THREADS=$(LAYOUT_THREADS)
 
@@ -25,7 +26,7 @@ endef
 views:
 	@mkdir -p $(VIEWS)
 	@VIEWS_OUT=$(VIEWS) $(VIEWS_ENV) $(LAYOUT_RUN) $(PROJECT_DIR)/flow/views.tcl > $(VIEWS)/views.log 2>&1; \
-	  status=$$?; grep -E "^(Error|SIGNED|SAME|scale_spef|lef_open_pins|Sign-off|Session|View|Slack|Note)" $(VIEWS)/views.log; \
+	  status=$$?; grep -E "^(Error|SIGNED|SAME|scale_spef|lef_open_pins|lib_io_supply|Sign-off|Session|View|Slack|Note)" $(VIEWS)/views.log; \
 	  [ $$status -eq 0 ] || { echo "views: failed, see $(VIEWS)/views.log"; exit 1; }
 	$(call views_read,$(VIEWS))
 
@@ -34,11 +35,14 @@ views-read:
 
 # Each case reads a copy of the views with one of them spoiled: the slow model cut short, an
 # instance in the slow parasitics that the netlist lacks, a net left out of them, the
-# abstract without irq, and the abstract with TopMetal2 blocked over the whole die again. Each must fail the read-back with its message, which the views as
+# abstract without irq, the abstract with TopMetal2 blocked over the whole die again, and the
+# slow model with IOVDD at the core's voltage. Each must fail the read-back with its message, which the views as
 # built must not show.
 VIEWS_SELFTEST = $(PROJECT_DIR)/build/views_selftest
 VIEWS_SLOW     = laoag_dp_slow_1p08V_125C
 views_comma   := ,
+views_lp      := (
+views_rp      := )
 
 define views_case
 	@rm -rf $(VIEWS_SELFTEST)/$(1) && mkdir -p $(VIEWS_SELFTEST)/$(1)/logs
@@ -59,4 +63,5 @@ views-selftest:
 	$(call views_case,spef_net,$(VIEWS_SLOW).spef,awk '/^\*D_NET \*1 /{skip = 1} !skip {print} /^\*END/{skip = 0}',^FAULT spef_slow_1p08V_125C: 1 unannotated drivers)
 	$(call views_case,lef,laoag_dp.lef,sed '/^  PIN irq$$/$(views_comma)/^  END irq$$/d',^FAULT lef: signal pins differ .*missing \{irq output\})
 	$(call views_case,lef_cover,laoag_dp.lef,sed 's/^  OBS$$/  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 3853 3853 ;/',^FAULT lef: obstruction on TopMetal2 covers pin)
+	$(call views_case,lib_supply,$(VIEWS_SLOW).lib,sed 's/^  voltage_map."IOVDD".*/  voltage_map$(views_lp)"IOVDD"$(views_comma) 1.08$(views_rp);/',^FAULT liberty_slow_1p08V_125C: IOVDD at 1.08 V)
 	@echo "views-selftest: every spoiled view was caught"

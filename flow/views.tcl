@@ -129,8 +129,29 @@ if {[info exists ::env(VIEWS_SESSION)]} {
       read_spef $out/${top}_$corner.spef
       report_worst_slack -max -digits 3
       report_worst_slack -min -digits 3
+      # The model is written with every supply at the core's voltage and no supply on its pins,
+      # which are the pads'. IOVDD takes the pad library's I/O supply at this corner (the
+      # library of the corner's list that gives a voltage for iovdd), and every pin IOVDD and
+      # IOVSS as its supplies.
+      set pad_libs {}
+      foreach lib $::env(VIEWS_[string toupper [lindex [split $corner _] 0]]_LIBS) {
+        set channel [open $lib]
+        for {set line 0} {$line < 200 && [gets $channel text] >= 0} {incr line} {
+          if {[regexp -nocase {^\s*voltage_map\s*\(\s*iovdd\s*,} $text]} {
+            lappend pad_libs $lib
+            break
+          }
+        }
+        close $channel
+      }
+      if {[llength $pad_libs] != 1} {
+        error "[llength $pad_libs] libraries of the $corner corner give an I/O supply, not one"
+      }
       timed ${top}_$corner.lib {
-        write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
+        write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.core.lib
+        puts [exec python3 $::env(VIEWS_IO_SUPPLY) --pad-lib [lindex $pad_libs 0] \
+          $out/${top}_$corner.core.lib $out/${top}_$corner.lib]
+        file delete $out/${top}_$corner.core.lib
       }
     }
 
@@ -222,7 +243,7 @@ foreach {session corner} $sessions {
     } elseif {[regexp {^worst slack (max|min) (\S+)} $line -> side slack]} {
       puts [format "Slack %-4s %-16s %s ns" $side $corner $slack]
     } elseif {[string match {SAME *} $line] || [string match {scale_spef: *} $line]
-              || [string match {lef_open_pins: *} $line]} {
+              || [string match {lef_open_pins: *} $line] || [string match {lib_io_supply: *} $line]} {
       puts $line
     } elseif {[string match {\[WARNING *} $line]} {
       dict lappend notes $name $line

@@ -153,6 +153,36 @@ if {[info exists ::env(VIEWS_SESSION)]} {
       foreach pin [get_lib_pins -of_objects $cell] {
         puts "PIN [get_property $pin name] [get_property $pin direction] signal"
       }
+
+      # The pad ring's supply: IOVDD at the I/O voltage that the corner's pad library gives,
+      # and every pin and bus on IOVDD and IOVSS.
+      set expected {}
+      foreach lib $::env(VIEWS_[string toupper [lindex [split $corner _] 0]]_LIBS) {
+        set channel [open $lib]
+        for {set line 0} {$line < 200 && [gets $channel text] >= 0} {incr line} {
+          if {[regexp -nocase {^\s*voltage_map\s*\(\s*iovdd\s*,\s*([0-9.]+)\s*\)} $text -> volts]} {
+            lappend expected $volts
+            break
+          }
+        }
+        close $channel
+      }
+      set channel [open $out/${top}_$corner.lib]
+      set text [read $channel]
+      close $channel
+      set iovdd none
+      set directions [regexp -all -line {^\s*direction\s*:} $text]
+      set powered [regexp -all -line {^\s*related_power_pin\s*:\s*"IOVDD"\s*;} $text]
+      set grounded [regexp -all -line {^\s*related_ground_pin\s*:\s*"IOVSS"\s*;} $text]
+      if {![regexp -line {^\s*voltage_map\("IOVDD",\s*([0-9.]+)\)} $text -> iovdd]} {
+        puts "FAULT liberty_$corner: no voltage for IOVDD"
+      } elseif {[llength $expected] != 1 || $iovdd != [lindex $expected 0]} {
+        puts "FAULT liberty_$corner: IOVDD at $iovdd V, the pad library gives {$expected}"
+      }
+      if {$directions == 0 || $powered != $directions || $grounded != $directions} {
+        puts "FAULT liberty_$corner: $powered of $directions pins on IOVDD and $grounded on IOVSS"
+      }
+      puts "FACT iovdd_$corner $iovdd"
     }
 
     default { error "unknown session $::env(VIEWS_SESSION)" }
