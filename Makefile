@@ -102,6 +102,7 @@ place: $(BUILD)/placed.def
 include $(PROJECT_DIR)/flow/backend.mk
 include $(PROJECT_DIR)/flow/gds.mk
 include $(PROJECT_DIR)/flow/views.mk
+include $(PROJECT_DIR)/flow/release.mk
 
 # ROLL STUDY
 # The phase-roll loop over seconds of frames in the reference model; too slow for CI.

@@ -7,12 +7,13 @@ sends soft symbols to the DSPs on a host port with a forwarded clock. These
 notes give what the board and the package must provide and what the chip does
 at its pins.
 
-Release 1.0 (tag ``v1.0``) is the RTL of commit ``00bf1ee`` as run ``signoff_eco`` took it
-to a sealed and filled GDS. These notes follow the RTL frozen since at commit ``b82a4f6``, with
-fraction bits on the phase-roll loop's ``freq``, as run ``signoff_skew`` (commit ``2d3f8b7``,
-with the clock tree's skew bound of ``5d0405c``) took it to a sealed and filled GDS. That run
-ended open on the mutants check alone, with every script of the project passing, so the chip is
-not signed off (Known limits).
+These notes are those of release 1.1: the RTL frozen at commit ``b82a4f6``, with fraction
+bits on the phase-roll loop's ``freq``, as run ``signoff_skew`` (commit ``2d3f8b7``, with the
+clock tree's skew bound of ``5d0405c``) took it to a sealed and filled GDS, with the hand-off
+views written from that layout. That run ended open on the mutants check alone, with every
+script of the project passing, so the chip is not signed off (Known limits). Release 1.0 was
+the RTL of commit ``00bf1ee``, whose phase-roll loop never leaves its start values, as run
+``signoff_eco`` took it to a GDS; release 1.1 replaces it.
 
 Package and pinout
 ------------------
