@@ -217,8 +217,9 @@ def main():
 
     pending = pending_reasons(args.root)
     lines = [f"{TOP} release {args.version}", "=" * len(f"{TOP} release {args.version}"), "",
-             f"Made from commit {commit} and the whole sign-off run {args.run}, sign-off command "
-             f"version {report['version']}, verdict {verdict}.", ""]
+             f"Packed at commit {commit} from the layout that the whole sign-off run {args.run} judged "
+             f"(sign-off command version {report['version']}, verdict {verdict}). Each of the {sources} "
+             f"source files that the sign-off read has the same SHA-256 at commit {commit}.", ""]
     if verdict == "PASS":
         lines += ["The chip is signed off: every check of the sign-off passed or had nothing to judge.", ""]
     else:
