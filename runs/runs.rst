@@ -278,3 +278,12 @@ later runs are held to it within 2%.
      - 22 tracks
      - 0 router violations, routing check passed
      - 5,343,896
+   * - ``release_1.1``, commit ``ffcec8a`` (the layout of ``signoff_skew``
+       with the hand-off views written from it; sources as signed)
+     - release packed, verdict OPEN (mutants)
+     - as ``signoff_skew``
+     - as ``signoff_skew``
+     - as ``signoff_skew``
+     - as ``signoff_skew``
+     - as ``signoff_skew``
+     - as ``signoff_skew``
