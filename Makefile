@@ -320,7 +320,7 @@ check-early: $(BUILD)/placed.def
 # project's own scripts run. Every step runs even where an earlier one failed, and the target
 # fails unless all of them pass. Misses that stand are listed in signoff/pending.
 SIGNOFF_DIR   = $(PROJECT_DIR)/build/signoff
-SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim xprop-sim check-floorplan check-floorplan-routed
+SIGNOFF_STEPS = finish gds signoff-run clock-report scan-sim capture-sim xprop-sim check-floorplan check-floorplan-routed
 
 # The decks read the whole chip flat, one process each. A run at eight jobs, beside other
 # jobs, was stopped for want of memory (47 GB) in the decks, so four run at a time.

@@ -265,6 +265,68 @@ second, the head of chain 3 loses its scan data, and the marker never reaches
 ``scan_out[3]``. Both are caught, and the unchanged netlist passes (14 s for the
 three runs).
 
+Scan capture simulation
+-----------------------
+
+``make capture-sim`` runs the netlist of ``make scan-sim`` with a second
+testbench (``tests/scan/capture_tb.sv``), in the same simulator and models, with
+``test_mode`` at 1, ``pcm_clk`` and ``spi_sck`` low and ``clk`` at 50 ns. For
+each of 16 patterns (seed 1) it:
+
+- shifts random bits into all five chains for the longest chain's length,
+- drops ``scan_en`` for one ``clk`` cycle, with ``pcm_fs``, ``pcm_rx``,
+  ``pcm_tx``, ``spi_cs_n`` and ``spi_mosi`` set to random values of the
+  pattern and ``rst_n`` high, so that the rising edge and then the falling edge
+  capture the functional data,
+- shifts the captured state out while the next pattern goes in,
+
+and prints what went in, what came out, the inputs and each chain's last
+register just before the capture. The scan inputs and ``scan_en`` change after
+the falling edge, as in the shift simulation.
+
+``tests/scan/capture_check.py`` works out the captured state without the
+simulator. It reads the loaded state from the bits shifted in and the chain
+file, and evaluates the netlist with the kit's Liberty functions of each cell
+in three values (0, 1, unknown): a register whose clock pin rises with the
+rising ``clk`` edge takes its ``D`` (its ``SCD`` where ``SCE`` is 1, 0 where its
+reset pin is low), then registers whose clock pin rises with the falling edge
+do the same from the new state; a clock gate passes the edge when its enable,
+latched while its clock is low, is 1. The SRAMs' outputs are unknown, and so
+is what follows from them, which is counted and left out. It fails on:
+
+- a register that the bench shifted out with another value than the computed
+  one,
+- a register that neither ``clk`` edge reaches in test mode and that no closed
+  clock gate explains,
+- a reset pin that is not high in the capture state,
+- a chain whose last register, sampled before the capture, contradicts the
+  loaded state,
+- a pattern in which no register changes, and any log line that it cannot
+  read or a simulation that did not finish.
+
+The check does not judge the netlist's function, which the equivalence proof
+does: it reads the same netlist as the simulator. What it shows is that the
+chains load and unload around a capture, that ``clk`` reaches every register in
+test mode through the clock muxes and gates, that no reset fires in capture,
+and that the cell models capture as the Liberty functions say.
+
+In run ``capture_sim_skew`` (the netlist of ``6_final.odb`` of run
+``signoff_skew``, commit ``2d3f8b7``) it passed::
+
+   CAPTURE PASS: 16 patterns, 121360 register values compared, 8256 unknown in the model, 0 differ, 0 faults
+
+In each pattern 7,544 to 7,956 registers took the rising edge, one (the SPI
+output register) the falling edge, 144 to 556 were held by a closed clock gate
+and none was left unclocked; 512 to 640 values followed from the SRAMs and
+were not compared. The simulation takes 9 s and the target about 20 s.
+
+``make capture-sim-selftest`` runs two faulty netlists. With the select of the
+PCM clock mux tied low, 111 PCM registers are not clocked in test mode and
+the chains through them no longer shift, so 8,071 values differ; with one
+register's data inverted in the simulated netlist only (``u_core.u_regs.bus_rdata[0]``),
+that register differs in all 16 patterns. Both are caught, and the unchanged
+netlist passes.
+
 Four-state simulation
 ---------------------
 
@@ -322,11 +384,13 @@ under a second.
 Not checked
 -----------
 
-- Shift timing and hold. Both simulations run without cell timing. Hold on the
+- Shift timing and hold. The simulations run without cell timing. Hold on the
   hops between clock-tree branches is repaired only once the tree is built,
   and the ``shift`` mode is timed only at sign-off.
-- Capture. The shift simulation never drops ``scan_en``, so the paths from the
-  functional logic into the scan flops are not simulated in test mode.
+- Capture with cell timing. The capture simulation has none; the sign-off's
+  ``shift`` mode leaves ``scan_en`` free and so times capture as well as shift
+  at 50 ns. Its 16 random patterns are no test pattern set: no fault coverage
+  is measured.
 - Traffic in the four-state simulation. No SPI access, frame or soft reset
   is applied. The cell models take an unknown reset or enable as inactive, as
   an ``if`` does, so an unknown on those pins can be hidden.

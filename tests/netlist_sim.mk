@@ -83,6 +83,58 @@ scan-sim-selftest: sim-netlist
 	$(call expect_miss,$(SCAN_DIR)/selftest,open,FAIL +length sum,scan-sim-selftest)
 	@echo "scan-sim-selftest: every broken chain was caught"
 
+# SCAN CAPTURE
+# Sixteen patterns are shifted in, each captured in one clk cycle with scan_en low and shifted out.
+# capture_check.py works out the captured state from the netlist and the cells' Liberty
+# functions and compares it with what came out; it also fails on a register that clk does not
+# reach in test mode and on a reset pin that is not high in the capture state.
+CAPTURE_DIR     = $(SIM_DIR)/capture
+CAPTURE_LIBERTY = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CAPTURE_CHECK   = python3 $(PROJECT_DIR)/tests/scan/capture_check.py --chains $(BUILD)/scan_chains.tsv \
+  --liberty $(CAPTURE_LIBERTY)
+CAPTURE_PATTERNS = 16
+
+# $(call capture_run,SIMULATED NETLIST,CASE,JUDGED NETLIST)
+define capture_run
+	@$(CAPTURE_CHECK) --netlist $(3) --patterns $(CAPTURE_PATTERNS) --plusargs $(CAPTURE_DIR)/$(2).plusargs \
+	  > $(CAPTURE_DIR)/$(2).log 2>&1; \
+	printf '%s\n' $(SIM_LIBRARY) $(1) $(PROJECT_DIR)/tests/scan/capture_tb.sv > $(CAPTURE_DIR)/$(2).f; \
+	cat $(CAPTURE_DIR)/$(2).plusargs >> $(CAPTURE_DIR)/$(2).f 2>/dev/null; \
+	start=$$(date +%s); \
+	$(call sim_run,$(CAPTURE_DIR)/$(2).f,capture_tb,$(CAPTURE_DIR)/$(2).sim.log); simulation=$$?; \
+	echo "simulation: exit $$simulation in $$(( $$(date +%s) - start )) s, log $(CAPTURE_DIR)/$(2).sim.log" \
+	  >> $(CAPTURE_DIR)/$(2).log; \
+	$(CAPTURE_CHECK) --netlist $(3) --log $(CAPTURE_DIR)/$(2).sim.log >> $(CAPTURE_DIR)/$(2).log 2>&1; judgement=$$?; \
+	if [ $$simulation -eq 0 ] && [ $$judgement -eq 0 ]; then echo 0; else echo 1; fi > $(CAPTURE_DIR)/$(2).status
+endef
+
+.PHONY: capture-sim capture-sim-selftest
+capture-sim: sim-netlist
+	@mkdir -p $(CAPTURE_DIR)
+	$(call capture_run,$(SIM_NETLIST),netlist,$(SIM_NETLIST))
+	@sed -n '/^simulation:/,$$p' $(CAPTURE_DIR)/netlist.log
+	@[ "$$(cat $(CAPTURE_DIR)/netlist.status)" = 0 ] || { echo "capture-sim: failed, see $(CAPTURE_DIR)"; exit 1; }
+
+# The faulty netlists are simulated and judged against the unchanged one.
+capture-sim-selftest: sim-netlist
+	rm -rf $(CAPTURE_DIR)/selftest
+	mkdir -p $(CAPTURE_DIR)/selftest
+	$(call capture_run,$(SIM_NETLIST),selftest/unchanged,$(SIM_NETLIST))
+
+	# the PCM clock mux's select tied low: the PCM registers miss clk in test mode
+	python3 $(PROJECT_DIR)/tests/scan/capture_fault.py --netlist $(SIM_NETLIST) --fault mux \
+	  --out $(CAPTURE_DIR)/selftest/mux.v
+	$(call capture_run,$(CAPTURE_DIR)/selftest/mux.v,selftest/mux,$(CAPTURE_DIR)/selftest/mux.v)
+
+	# one register's data inverted in the simulated netlist only
+	python3 $(PROJECT_DIR)/tests/scan/capture_fault.py --netlist $(SIM_NETLIST) --fault invert \
+	  --out $(CAPTURE_DIR)/selftest/invert.v
+	$(call capture_run,$(CAPTURE_DIR)/selftest/invert.v,selftest/invert,$(SIM_NETLIST))
+
+	$(call expect_miss,$(CAPTURE_DIR)/selftest,mux,^UNCLOCKED pattern [0-9]+ u_core.u_pcm,capture-sim-selftest)
+	$(call expect_miss,$(CAPTURE_DIR)/selftest,invert,^MISMATCH pattern [0-9]+ chain [0-9]+ position [0-9]+ u_core.u_regs.bus_rdata.0.,capture-sim-selftest)
+	@echo "capture-sim-selftest: both faults were caught"
+
 # FOUR-STATE SIMULATION
 # $(call xprop_run,SOURCES,CASE)
 define xprop_run
