@@ -315,10 +315,11 @@ In run ``capture_sim_skew`` (the netlist of ``6_final.odb`` of run
 
    CAPTURE PASS: 16 patterns, 121360 register values compared, 8256 unknown in the model, 0 differ, 0 faults
 
-In each pattern 7,544 to 7,956 registers took the rising edge, one (the SPI
-output register) the falling edge, 144 to 556 were held by a closed clock gate
-and none was left unclocked; 512 to 640 values followed from the SRAMs and
-were not compared. The simulation takes 9 s and the target about 20 s.
+In each pattern 7,134 to 7,956 registers took the rising edge, one (the SPI
+output register) the falling edge, 144 to 966 were held by a closed clock gate
+and none was left unclocked; 1,433 to 2,269 changed, and 384 to 640 values
+followed from the SRAMs and were not compared. The simulation takes 7 to 9 s
+and the target about 16 s.
 
 ``make capture-sim-selftest`` runs two faulty netlists. With the select of the
 PCM clock mux tied low, 111 PCM registers are not clocked in test mode and

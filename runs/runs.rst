@@ -287,3 +287,13 @@ later runs are held to it within 2%.
      - as ``signoff_skew``
      - as ``signoff_skew``
      - as ``signoff_skew``
+   * - ``capture_sim_skew``, commit ``a51e824`` on the layout of
+       ``signoff_skew`` (16 random patterns captured and shifted out)
+     - scan capture simulation of the final netlist: passed, 121,360 values as
+       computed, no register unclocked in test mode
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - as ``signoff_skew``
