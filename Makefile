@@ -103,6 +103,7 @@ include $(PROJECT_DIR)/flow/backend.mk
 include $(PROJECT_DIR)/flow/gds.mk
 include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/flow/release.mk
+include $(PROJECT_DIR)/flow/antenna.mk
 
 # ROLL STUDY
 # The phase-roll loop over seconds of frames in the reference model; too slow for CI.

@@ -297,3 +297,12 @@ later runs are held to it within 2%.
      - none
      - not routed
      - as ``signoff_skew``
+   * - ``antenna_strict_skew``, the kit's antenna deck, strict on diodes, on
+       the GDS of ``signoff_skew``
+     - antenna check of the sealed GDS: no marker in 31 rules (3 h 51 min)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - no antenna marker
+     - as ``signoff_skew``
