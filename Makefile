@@ -131,6 +131,14 @@ MUTANT ?= 21
 mutant-probe:
 	cd $(PROJECT_DIR) && tests/mutant_probe/run.sh $(MUTANTS_DIR) $(PROJECT_DIR)/build/mutant_probe/$(MUTANT) $(MUTANT)
 
+# RANDOM STARTS
+# Every bench run of design.json on the RTL from RANDOM_STARTS random start states (seeds 1 to
+# RANDOM_STARTS); the sign-off starts the RTL runs from zeros. Not in CI.
+RANDOM_STARTS ?= 8
+.PHONY: random-start
+random-start:
+	cd $(PROJECT_DIR) && tests/lanes.sh --random-starts $(RANDOM_STARTS) 2 all
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \

@@ -422,10 +422,12 @@ Known limits
   cut to meet the plan.
 - The shift simulation never drops ``scan_en``, so capture is not simulated,
   and neither scan simulation includes cell timing.
-- RTL simulations from a random start state are not part of the sign-off.
-  With ``spi_cs_n`` high from time 0, some seeds leave the SPI frame registers
-  unreset in the simulator, which sees no falling reset edge. Silicon would
-  reset them. The bench's ``rst_n`` run fails that way from a random start.
+- RTL simulations from random start states are not part of the sign-off,
+  which starts the RTL runs from zeros. Every testbench run passes from eight
+  random start states (run ``random_start``). A simulation that holds
+  ``spi_cs_n`` high from time 0 sees no falling edge of the SPI frame reset
+  and keeps the frame registers' start state until the first frame; silicon
+  clears them while ``spi_cs_n`` is high.
 - Power was computed at the typical corner only. The drop analysis is static,
   with no package, no capacitance and no pad current, and no analysis of
   outputs switching together was made.

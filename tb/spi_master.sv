@@ -25,10 +25,16 @@ module spi_master (
   bit      abort_frame = 1'b0;              // raise spi_cs_n while held
   bit      held = 1'b0;                     // a frame is waiting at its hold edge
 
+  // spi_cs_n starts low and rises 1 ns later, so the SPI frame reset, which a
+  // raised spi_cs_n holds, acts at once from any start state. Held high from time 0,
+  // it would give the simulator no falling reset edge.
   initial begin
     spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
+    #1.0;
+    spi_cs_n = 1'b1;
+    deselect_time = $realtime;
   end
 
   // The earliest time the next frame may select the slave.

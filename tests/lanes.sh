@@ -5,12 +5,23 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tests/lanes.sh LANES RUN..." >&2
-  echo "  LANES is 2, 3 or 4; each RUN is a bench run of design.json, such as workload" >&2
+  echo "usage: tests/lanes.sh [--random-starts N] LANES RUN..." >&2
+  echo "  LANES is 2, 3 or 4; each RUN is a bench run of design.json, such as workload, or all" >&2
+  echo "  --random-starts N runs each RUN from N random start states (seeds 1 to N), in which" >&2
+  echo "  every register, memory word and uninitialised bench variable starts random" >&2
   exit 1
 }
 
 # ARGUMENTS
+starts=0
+if [ "${1:-}" = --random-starts ]; then
+  if [ $# -lt 2 ] || [[ ! "$2" =~ ^[1-9][0-9]*$ ]]; then
+    echo "lanes.sh: --random-starts needs a count of 1 or more" >&2
+    usage
+  fi
+  starts=$2
+  shift 2
+fi
 if [ $# -lt 2 ]; then
   usage
 fi
@@ -26,6 +37,10 @@ design() {
 }
 
 known_runs=$(design 'print("\n".join(e[6:] for e in design["bench"]["plusargs"] if e.startswith("+test=") and " " not in e))')
+if [ $# -eq 1 ] && [ "$1" = all ]; then
+  mapfile -t runs < <(printf '%s\n' $known_runs)
+  set -- "${runs[@]}"
+fi
 for run in "$@"; do
   if ! grep -qx -- "$run" <<< "$known_runs"; then
     echo "lanes.sh: no bench run named '$run'; the runs are: $(echo $known_runs)" >&2
@@ -122,15 +137,35 @@ fi
 
 # RUNS
 # A run passes as in the sign-off: exit 0, last line of its own BENCH PASS, and no
-# BENCH FAIL, %Error or failed assertion.
+# BENCH FAIL, %Error or failed assertion. From a random start, +verilator+rand+reset+2 makes
+# the start state random and the seed chooses it.
+if [ "$starts" -eq 0 ]; then
+  jobs=("$@")
+else
+  jobs=()
+  for run in "$@"; do
+    for seed in $(seq 1 "$starts"); do
+      jobs+=("$run:$seed")
+    done
+  done
+fi
 passed=0
 failed=0
-for run in "$@"; do
-  log=$work/$run.log
+for job in "${jobs[@]}"; do
+  run=${job%%:*}
+  if [ "$job" = "$run" ]; then
+    seed=1
+    start_args=()
+    log=$work/$run.log
+  else
+    seed=${job#*:}
+    start_args=(+verilator+rand+reset+2)
+    log=$work/$run.random$seed.log
+  fi
   start=$(date +%s.%N)
   status=0
   timeout 300 prlimit --fsize=50000000 --core=0 --stack=1000000000 \
-    "$work/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
+    "$work/obj/bench" "${start_args[@]}" +verilator+seed+$seed "+test=$run" "+period_ns=$period" > "$log" 2>&1 || status=$?
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
   last=$(grep -vE '^(- |$)' "$log" | tail -1 || true)
   figure=$(grep -m 1 -oE '^FIGURE lanes [0-9]+' "$log" | cut -d' ' -f3 || true)
@@ -146,10 +181,10 @@ for run in "$@"; do
   fi
   if [ -z "$problem" ]; then
     passed=$((passed + 1))
-    printf 'PASS %-12s LANES=%s %6.1f s\n' "$run" "$lanes" "$seconds"
+    printf 'PASS %-12s LANES=%s %6.1f s\n' "$job" "$lanes" "$seconds"
   else
     failed=$((failed + 1))
-    printf 'FAIL %-12s LANES=%s %6.1f s  %s\n' "$run" "$lanes" "$seconds" "${problem:0:300}"
+    printf 'FAIL %-12s LANES=%s %6.1f s  %s\n' "$job" "$lanes" "$seconds" "${problem:0:300}"
   fi
 done
 
