@@ -328,6 +328,66 @@ register's data inverted in the simulated netlist only (``u_core.u_regs.bus_rdat
 that register differs in all 16 patterns. Both are caught, and the unchanged
 netlist passes.
 
+Fault coverage
+--------------
+
+``make fault-coverage`` estimates how many single stuck-at faults random
+patterns of the capture simulation's kind would find. Nothing is simulated:
+``tests/scan/fault_coverage.py`` takes the netlist that ``make capture-sim``
+simulates, and the three-valued model and capture of ``capture_check.py``.
+Each pattern loads every register with a random bit and sets ``pcm_fs``,
+``pcm_rx``, ``pcm_tx``, ``spi_cs_n`` and ``spi_mosi`` at random, with the other
+inputs held as in the capture simulation. A fault holds its net at 0 or 1 in
+every evaluation, a register's ``Q`` included, and is detected when some
+register captures another value than in the fault-free chip, both values
+being known. A fault on the nets that the shift data passes through (a
+register's ``Q`` into the next ``SCD``, the buffers and inverters between, and
+the nets from ``scan_in`` and to ``scan_out``) that capture misses counts as
+detected by the shift test, which shifts both values through every chain.
+
+The fault list holds both faults on every net driven by a cell output
+(combinational cells, registers' ``Q``, clock gates and input pads). It has no
+faults on cell inputs and is not collapsed, so long buffer and hold-cell
+chains weigh more than in a tester's count. Only registers are observed, not
+the chip outputs. To be fast, only the cells whose inputs differ from the
+fault-free chip are evaluated again; ``--check-full 50`` evaluates 50 of the
+faults in full as well and fails on any difference.
+
+In run ``fault_coverage_repeat`` (the netlist of run ``signoff_repeat``, all
+123,516 faults, 32 patterns, seed 1) the coverage is 78.2%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patterns
+     - Detected by capture
+     - By capture or shift
+   * - 1
+     - 31.2%
+     - 40.4%
+   * - 4
+     - 56.7%
+     - 61.4%
+   * - 16
+     - 72.2%
+     - 75.0%
+   * - 32
+     - 75.7%
+     - 78.2%
+
+Of the 26,889 faults not detected, 11,120 are excited but blocked before any
+register in every pattern, 8,210 reach only SRAM inputs, whose outputs the
+model takes as unknown, 4,101 are never excited, 2,290 follow ``scan_en``,
+``test_mode`` or ``rst_n``, which capture holds, 872 sit on tie cells and 288
+reach registers only as unknown values. The faults on ``scan_en`` held at 0 in
+capture would stop the chains from shifting, but only the nets of the shift
+path are counted as detected by shift. The figure is that of random patterns,
+not of a generated pattern set, and no bar is set for it.
+
+``make fault-coverage-selftest`` checks that the faults on a buffer between two
+registers are detected and that those on a buffer added to a copy of the
+netlist, driving nothing, are not.
+
 Four-state simulation
 ---------------------
 
@@ -390,9 +450,10 @@ Not checked
   and the ``shift`` mode is timed only at sign-off.
 - Capture with cell timing. The capture simulation has none; the sign-off's
   ``shift`` mode leaves ``scan_en`` free and so times capture as well as shift
-  at 50 ns. Its 16 random patterns are no test pattern set: no fault coverage
-  is measured.
+  at 50 ns. Its 16 random patterns are no test pattern set.
 - Traffic in the four-state simulation. No SPI access, frame or soft reset
   is applied. The cell models take an unknown reset or enable as inactive, as
   an ``if`` does, so an unknown on those pins can be hidden.
-- Test coverage. No patterns have been generated.
+- Test patterns. None have been generated. The fault coverage above is an
+  estimate for random patterns, with output faults only and only registers
+  observed.

@@ -135,6 +135,30 @@ capture-sim-selftest: sim-netlist
 	$(call expect_miss,$(CAPTURE_DIR)/selftest,invert,^MISMATCH pattern [0-9]+ chain [0-9]+ position [0-9]+ u_core.u_regs.bus_rdata.0.,capture-sim-selftest)
 	@echo "capture-sim-selftest: both faults were caught"
 
+# FAULT COVERAGE
+# Single stuck-at coverage of random capture patterns, from capture_check.py's model of the
+# netlist that capture-sim simulates; nothing is simulated. There is no bar: the figure is a
+# measurement. FAULTS is a sample size or all.
+FAULT_DIR      = $(SIM_DIR)/faults
+FAULTS         ?= all
+FAULT_PATTERNS ?= 32
+FAULT_COVERAGE  = python3 $(PROJECT_DIR)/tests/scan/fault_coverage.py --netlist $(SIM_NETLIST) \
+  --chains $(BUILD)/scan_chains.tsv --liberty $(CAPTURE_LIBERTY)
+
+.PHONY: fault-coverage fault-coverage-selftest
+fault-coverage: sim-netlist
+	@mkdir -p $(FAULT_DIR)
+	@$(FAULT_COVERAGE) --faults $(FAULTS) --patterns $(FAULT_PATTERNS) --check-full 50 \
+	  > $(FAULT_DIR)/coverage.log 2>&1; status=$$?; cat $(FAULT_DIR)/coverage.log; exit $$status
+
+# A register fed by another through buffers must be caught, and the output faults of a buffer
+# added to a copy of the netlist, driving nothing, must not.
+fault-coverage-selftest: sim-netlist
+	rm -rf $(FAULT_DIR)/selftest
+	mkdir -p $(FAULT_DIR)/selftest
+	@$(FAULT_COVERAGE) --selftest $(FAULT_DIR)/selftest > $(FAULT_DIR)/selftest.log 2>&1; status=$$?; \
+	  cat $(FAULT_DIR)/selftest.log; exit $$status
+
 # FOUR-STATE SIMULATION
 # $(call xprop_run,SOURCES,CASE)
 define xprop_run

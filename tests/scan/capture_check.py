@@ -302,9 +302,10 @@ class Model:
             raise ValueError("%d combinational cells lie on a loop" % (len(self.comb) - len(order)))
         self.comb = [self.comb[position] for position in order]
 
-    def evaluate(self, ports, state, clock, latched):
+    def evaluate(self, ports, state, clock, latched, forced=None):
         """Net values for port values, register outputs and the clk level; updates the
-        clock gates' latched enables where their clock is low."""
+        clock gates' latched enables where their clock is low. A net in forced ({net: value})
+        keeps its value whatever drives it."""
         values = [UNKNOWN] * len(self.net_index)
         for key, value in (("<0>", ZERO), ("<1>", ONE)):
             if key in self.net_index:
@@ -315,6 +316,9 @@ class Model:
         values[self.net_index["clk"]] = clock
         for name, pins in self.flops.items():
             values[pins["Q"]] = state[name]
+        if forced:
+            for net, value in forced.items():
+                values[net] = value
         for kind, out, inputs, function in self.comb:
             if kind == "function":
                 values[out] = function(tuple(values[net] for net in inputs))
@@ -329,6 +333,8 @@ class Model:
                     latched[function] = UNKNOWN
                 enable = latched[function]
                 values[out] = ZERO if ZERO in (clk, enable) else (ONE if clk == enable == ONE else UNKNOWN)
+            if forced and out in forced:
+                values[out] = forced[out]
         return values
 
 
@@ -347,11 +353,13 @@ def captured(pins, values):
     return UNKNOWN if values[pins["RESET_B"]] == UNKNOWN and value != ZERO else value
 
 
-def capture(model, ports, loaded):
-    """The state after one clk cycle with scan_en low, and the registers' clock classes."""
+def capture(model, ports, loaded, forced=None, trace=None):
+    """The state after one clk cycle with scan_en low, and the registers' clock classes.
+    forced holds nets at a value in every evaluation, and trace (a dict) receives the net
+    values of the four evaluations and the state between the edges."""
     latched = [UNKNOWN] * len(model.gates)
-    low = model.evaluate(ports, loaded, ZERO, latched)
-    high = model.evaluate(ports, loaded, ONE, latched)
+    low = model.evaluate(ports, loaded, ZERO, latched, forced)
+    high = model.evaluate(ports, loaded, ONE, latched, forced)
     resets = [name for name, pins in model.flops.items() if low[pins["RESET_B"]] != ONE]
     state = dict(loaded)
     rising, falling = set(), set()
@@ -363,8 +371,10 @@ def capture(model, ports, loaded):
         elif UNKNOWN in (before, after) and before != after:
             state[name] = UNKNOWN
             rising.add(name)
-    settled = model.evaluate(ports, state, ONE, latched)
-    fallen = model.evaluate(ports, state, ZERO, latched)
+    settled = model.evaluate(ports, state, ONE, latched, forced)
+    fallen = model.evaluate(ports, state, ZERO, latched, forced)
+    if trace is not None:
+        trace.update(low=low, high=high, state=state, settled=settled, fallen=fallen)
     final = dict(state)
     for name, pins in model.flops.items():
         before, after = settled[pins["CLK"]], fallen[pins["CLK"]]
