@@ -364,14 +364,16 @@ these pins open. Timing and power took 10 pF on each.
 For a tester, the ``shift`` mode runs ``clk`` at 50 ns with ``test_mode`` at
 1, changes the inputs 10 to 20 ns after ``clk`` rises at the pin and strobes
 the outputs 10 ns before the next rising edge (*Laoag-DP timing
-constraints*, Shift). No test patterns have been generated (*Laoag-DP scan*,
-Not checked).
+constraints*, Shift). No test patterns have been generated. Random capture
+patterns reach an estimated 78% of the stuck-at faults on cell outputs in 32
+patterns (*Laoag-DP scan*, Fault coverage).
 
 Figures
 -------
 
 The figures below come from run ``signoff_skew``, the whole sign-off of the frozen
-RTL, and renew at each release run.
+RTL, and renew at each release run. Run ``signoff_repeat`` built the same layout
+again on a new machine and gave the same figures and hand-off views.
 
 .. list-table::
    :header-rows: 1

@@ -316,3 +316,23 @@ later runs are held to it within 2%.
      - none
      - not routed
      - none
+   * - ``signoff_repeat``, ``make signoff`` from a clean checkout of
+       ``b77701c`` on a new machine
+     - sealed and filled GDS, SIGNOFF OPEN on mutants alone (25 of 30), every
+       project script passed, the capture simulation among them; figures and
+       hand-off views equal those of ``signoff_skew``
+     - +1.222 (sign-off, func slow; shift slow +1.886)
+     - 0.0
+     - +0.071 (fast)
+     - as ``signoff_skew``
+     - 0 router violations, routing check passed
+     - as ``signoff_skew``
+   * - ``fault_coverage_repeat``, the netlist of ``signoff_repeat``, all
+       123,516 output stuck-at faults, 32 random capture patterns
+     - fault coverage estimate: 78.23% (75.66% by capture alone)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - as ``signoff_repeat``
