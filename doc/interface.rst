@@ -141,7 +141,17 @@ rounds). With all 64 calls active this is within 7,200 cycles at three lanes,
 and within the 10,937-cycle frame at two. A frame sync that arrives while the
 core is busy skips that frame and sets ``STATUS.OVERRUN``. One that arrives
 while the core performs an activation or window access between frames waits
-for that work and is not an overrun. A bench may run
+for that work and is not an overrun, up to the last cycle of that work. Only
+one frame sync waits: a second one that arrives before the waiting frame has
+started skips its frame and sets ``OVERRUN``. The waiting frame starts late by
+the work that was left. New samples are written at once while it waits, and
+held for at most 96 cycles once it runs (below). When much work is left, the
+calls of the first slots can
+therefore take their next received sample before the late frame's finishing
+has read ``rx``. By the cycle counts of the design this begins at about 250
+cycles of work left when the frame sync reaches the core, or some 28
+activations. It was not simulated, and the first sentence of this section
+already rules it out. A bench may run
 ``pcm_clk`` faster than 2.048 MHz when few calls are active, as long as each
 frame is longer than the core's frame and each call's new samples land after
 its echo finishing in the running frame; the case generator checks both, with a

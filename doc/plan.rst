@@ -398,9 +398,12 @@ A frame of the core runs as follows.
 1. **Start.** The PCM port reports the frame sync that ends PCM frame ``F``. If
    the core is idle, it starts frame ``n = F``: the newest history slot is
    ``F mod 512``. The sequencer latches the active calls, their equalizer
-   phases and start flags. If the core is still busy, the frame is skipped and
-   ``STATUS.OVERRUN`` is set. A skipped frame does no processing, but its
-   samples are still written.
+   phases and start flags. If the core is still in the rounds or the tail of
+   the last frame, the frame is skipped and ``STATUS.OVERRUN`` is set. A
+   skipped frame does no processing, but its samples are still written. A
+   frame sync that meets step 4, up to its last cycle, or the activations and
+   window accesses of step 5 is held, and the frame starts once that work is
+   done. Only one frame sync is held: a second one is an overrun.
 2. **Rounds**, until the job list is empty, and the stages' finishing work.
 3. **Tail.** For each active call in order the equalizer front end runs
    (demodulation, resampling, delay-line write, spills, counters), and the

@@ -245,9 +245,11 @@ module call_seq #(
       overrun <= 1'b0;
     end else begin
       overrun <= 1'b0;
-      if (frame_valid && (phase != IDLE || start_pending)) begin
+      // Only the rounds and the tail are busy. A frame sync met in step 4 (activations and the
+      // window access, up to its last cycle) or while idle work runs waits for it as pending.
+      if (frame_valid && ((phase != IDLE && phase != CLOSE) || start_pending)) begin
         overrun <= 1'b1;
-      end else if (frame_valid && engine_busy) begin
+      end else if (frame_valid && (engine_busy || phase == CLOSE)) begin
         start_pending <= 1'b1;
         pending_slot <= frame_count;
       end
