@@ -42,6 +42,7 @@
       "+test=cs_framing",
       "+test=window",
       "+test=spi_read",
+      "+test=close_sync",
       "+test=eq_single",
       "+test=bulk480",
       "+test=reuse",

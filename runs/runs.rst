@@ -336,3 +336,13 @@ later runs are held to it within 2%.
      - none
      - not routed
      - as ``signoff_repeat``
+   * - ``close_sync``, frame syncs during the activations and the window
+       access of a frame end, RTL before and after the sequencer's mend
+     - RTL simulation: failed before the mend (63 failures at two lanes, 60
+       at four), passed after it at two, three and four lanes
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none

@@ -562,6 +562,7 @@ module laoag_dp_tb;
   bit           idle_seen [0:63];         // idle mode: a call has sent its first record
   int           idle_last_call;
   realtime      idle_last_time;
+  int           idle_records = 0;         // idle mode: records taken
 
   function automatic void check_idle_record(input logic [47:0] record, input realtime moment);
     int call;
@@ -576,6 +577,7 @@ module laoag_dp_tb;
       fail($sformatf("record %012h of call %0d has the first-symbol flag %b", record, call, record[47]));
     end
     idle_seen[call] = 1'b1;
+    idle_records++;
 
     // Records of one core frame leave in call order.
     if (u_pcm.frames_started > 0 && idle_last_time > u_pcm.frame_starts[u_pcm.frames_started - 1] && call <= idle_last_call) begin
@@ -1776,6 +1778,384 @@ module laoag_dp_tb;
     $display("%t spi_read: %0d frames, records checked against the zero-input pattern", $realtime, READ_FRAMES);
   endtask
 
+  // CLOSE FRAME SYNCS
+  // Call 0 runs on idle mu-law codes, alone or with calls 32 to 63, all with np_shift and
+  // tstep_frac at 0. Every sample is then 0 and a T/2 sample is pushed each frame, so a call
+  // active from core frame a sends a zero record in frames a + 3, a + 5 and so on, the first
+  // with the first-symbol flag.
+  localparam int  CLOSE_FIRST_CALL = 32;
+  localparam int  CLOSE_SYNC_BITS = 9;
+  localparam int  LEAD_BITS = 40;
+  localparam int  GAP_BITS = 100;
+  localparam real CLOSE_WRITE_CYCLE = 60.5;   // from the frame sync, in the first round
+  localparam int  SWEEP_MARGIN = 2;           // cycles swept past the end of step 4
+
+  int      first_frame [0:63];                // first active core frame, -1 if none
+  int      pcm_plan = 0;                      // numbers each start of the PCM source
+  bit      irq_quiet = 1'b0;                  // irq must stay low
+  bit      irq_seen = 1'b0;
+  string   irq_what = "";
+  int      plain_cycles;                      // core frame of call 0 alone
+  int      window_cycles;                     // the same with a window access at its end
+  int      close_cycles;
+  bit      close_reached [0:63];
+
+  function automatic realtime last_sync();
+    return (u_pcm.frame_starts.size() == 0) ? 0.0 : u_pcm.frame_starts[u_pcm.frame_starts.size() - 1];
+  endfunction
+
+  always @(posedge clk) begin
+    if (irq_quiet && !irq_seen && irq !== 1'b0) begin
+      irq_seen = 1'b1;
+      fail($sformatf("%s: irq high %0.1f clk cycles after the last frame sync", irq_what,
+                     ($realtime - last_sync()) / clk_period));
+    end
+  end
+
+  function automatic int idle_records_due(input int frame);
+    int due;
+    due = 0;
+    for (int call = 0; call < 64; call++) begin
+      if (first_frame[call] >= 0 && frame >= first_frame[call] + 3) begin
+        due += (frame - first_frame[call] - 3) / 2 + 1;
+      end
+    end
+    return due;
+  endfunction
+
+  task automatic start_idle_records();
+    for (int call = 0; call < 64; call++) begin
+      idle_seen[call] = 1'b0;
+      first_frame[call] = -1;
+    end
+    first_frame[0] = 0;
+    idle_last_call = -1;
+    idle_last_time = 0.0;
+    idle_records = 0;
+    record_mode = RECORDS_IDLE;
+  endtask
+
+  task automatic check_idle_count(input int frame, input string what);
+    if (idle_records != idle_records_due(frame)) begin
+      fail($sformatf("%s: %0d records, %0d expected up to core frame %0d", what, idle_records,
+                     idle_records_due(frame), frame));
+    end
+  endtask
+
+  // The PCM frame that frame sync `index` starts ends after `bits` bits. Each start of the
+  // PCM source has its own plan number, so that a shaping left from an earlier start never acts.
+  task automatic shorten_frame(input int index, input int bits);
+    int plan;
+    plan = pcm_plan;
+    if (u_pcm.frames_started > index) begin
+      fail($sformatf("%s: PCM frame %0d shortened after its frame sync", case_name, index));
+      return;
+    end
+    fork
+      begin
+        automatic int sync_index = index;
+        automatic int frame_bits = bits;
+        automatic int own_plan = plan;
+        wait (u_pcm.frames_started > sync_index || pcm_plan != own_plan);
+        if (pcm_plan == own_plan) begin
+          u_pcm.short_bits = frame_bits;
+        end
+      end
+    join_none
+  endtask
+
+  // Release a frame held at its hold edge a number of clk cycles after frame sync `index`.
+  task automatic release_after_sync(input int index, input real cycles);
+    int plan;
+    plan = pcm_plan;
+    fork
+      begin
+        automatic int sync_index = index;
+        automatic real delay = cycles;
+        automatic int own_plan = plan;
+        wait (u_pcm.frames_started > sync_index || pcm_plan != own_plan);
+        if (pcm_plan == own_plan) begin
+          u_spi.hold_until = u_pcm.frame_starts[sync_index] + delay * clk_period;
+        end
+        u_spi.hold_release = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Host fields
+  task automatic close_host_fields();
+    logic [63:0] word;
+    for (int word_number = 0; word_number < 2; word_number++) begin
+      word = (word_number == 0) ? read_call_word0(3) : 64'h0000_0000_0000_2000;
+      write_register(ADDR_CS_DATA_LO, word[31:0]);
+      write_register(ADDR_CS_DATA_HI, word[63:32]);
+      for (int call = 0; call < 64; call++) begin
+        if (call == 0 || call >= CLOSE_FIRST_CALL) begin
+          write_register(ADDR_CS_CTRL, {15'b0, 1'b1, 7'b0, 3'(word_number), 6'(call)});
+          wait_window_done("close_sync host fields");
+        end
+      end
+    end
+  endtask
+
+  // ACTIVATIONS AT THE FRAME END
+  // Calls 32 to 63 are enabled early in core frame 4, and the frame sync that ends PCM frame 5
+  // comes 9 bits after the one that started it, while their activations run.
+  task automatic close_activations();
+    realtime sync_time;
+    realtime target;
+    real landing;
+    real distance;
+    logic [31:0] value;
+    logic [63:0] word;
+    int done;
+    int active_cycles;
+
+    write_register(ADDR_IRQ_EN, 32'h0000_0001);
+    write_register(ADDR_CALL_EN_LO, 32'h0000_0001);
+    start_idle_records();
+    irq_what = "close_sync activations";
+    irq_seen = 1'b0;
+    irq_quiet = 1'b1;
+
+    // PCM frames 0 to 3 short, 4 full for the idle codes of every slot, 5 of 9 bits
+    pcm_plan++;
+    u_pcm.data_frames = 0;
+    u_pcm.start(0);
+    u_pcm.short_bits = LEAD_BITS;
+    for (int index = 1; index < 4; index++) begin
+      shorten_frame(index, LEAD_BITS);
+    end
+    shorten_frame(5, CLOSE_SYNC_BITS);
+
+    // Call 0 alone
+    wait (u_pcm.frames_started > 4);
+    wait_until(u_pcm.frame_starts[4] + 1000.0 * clk_period);
+    read_register(ADDR_LAST_FRAME_CYCLES, value);
+    plain_cycles = value[15:0];
+
+    // Enables in the first round of core frame 4
+    sync_time = u_pcm.frame_starts[4] + u_pcm.frame_period();
+    target = sync_time + CLOSE_WRITE_CYCLE * clk_period;
+    wait_until(target - 5000.0);
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = target;
+    spi_frame(1'b0, ADDR_CALL_EN_HI, 32'hFFFF_FFFF, WRITE_EDGES, 40, '0, '0, "close_sync CALL_EN_HI", value, done);
+    u_spi.hold_until = 0.0;
+    for (int call = CLOSE_FIRST_CALL; call < 64; call++) begin
+      first_frame[call] = 5;
+    end
+    landing = (u_spi.edge_times[40] - u_pcm.frame_starts[5]) / clk_period;
+    if (landing < 60.0 || landing > 61.5) begin
+      fail($sformatf("close_sync: CALL_EN_HI write issued %0.1f cycles after the frame sync", landing));
+    end
+
+    // Frame sync 9 bits on
+    wait (u_pcm.frames_started > 6);
+    distance = (u_pcm.frame_starts[6] - u_pcm.frame_starts[5]) / clk_period;
+    wait_until(u_pcm.frame_starts[6] + 2000.0 * clk_period);
+    read_register(ADDR_LAST_FRAME_CYCLES, value);
+    active_cycles = value[15:0];
+    $display("%t close_sync: core frame of call 0 %0d cycles, with 32 activations %0d, next frame sync %0.1f cycles after its own",
+             $realtime, plain_cycles, active_cycles, distance);
+    if (distance < plain_cycles + 16 || distance > active_cycles - 16) begin
+      fail($sformatf("close_sync: a frame sync %0.1f cycles into a core frame of %0d cycles misses its activations from cycle %0d",
+                     distance, active_cycles, plain_cycles));
+    end
+    wait_until(u_pcm.frame_starts[6] + u_pcm.frame_period() / 2.0);
+    read_register(ADDR_STATUS, value);
+    if (value != expected_register(ADDR_STATUS, 6, 1'b0)) begin
+      fail($sformatf("close_sync: STATUS %08h after a frame sync during the activations, expected %08h",
+                     value, expected_register(ADDR_STATUS, 6, 1'b0)));
+    end
+    if (value[OVERRUN]) begin
+      write_register(ADDR_STATUS, 32'h0000_0001);
+    end
+
+    // Records by frame sync
+    wait (u_pcm.frames_started > 7);
+    check_idle_count(5, "close_sync: records by the frame sync after the close one");
+    wait (u_pcm.frames_started > 10);
+    u_pcm.stop();
+    check_idle_count(8, "close_sync: records by frame sync 10");
+
+    // A window read marks the end of core frame 9.
+    window_read(0, 0, word, "close_sync end of activations");
+    if (word != host_words[0]) begin
+      fail($sformatf("close_sync: call 0 word 0 reads %016h, expected %016h", word, host_words[0]));
+    end
+    #(200.0 * clk_period);
+    check_idle_count(9, "close_sync: end of activations");
+    check_register(ADDR_STATUS, expected_register(ADDR_STATUS, 10, 1'b0), '1, "close_sync: STATUS after the activations");
+    irq_quiet = 1'b0;
+    record_mode = RECORDS_NONE;
+  endtask
+
+  // SWEEP OVER THE END OF STEP 4
+  // Core frame `frame` runs call 0 alone, with a window read of its word 0 queued in the first
+  // round if `window` is set. With `distance` 0 the next PCM frame is a gap frame and the core
+  // frame's length is read. Otherwise the next frame sync comes `distance` clk cycles after
+  // the one that starts the core frame, set by the pcm_clk period over a PCM frame of a few
+  // bits, since a queued window access is performed at the frame end wherever its write lands.
+  task automatic close_step(input int frame, input bit window, input real distance, input int point, input string what);
+    realtime sync_time;
+    real landing;
+    real measured;
+    int bits;
+    int ended;
+    int done;
+    logic [31:0] value;
+    logic [63:0] word;
+
+    wait (u_pcm.frames_started > frame);
+    if (u_pcm.frames_started > frame + 1) begin
+      fail($sformatf("%s: core frame %0d started before its step", what, frame));
+      return;
+    end
+    bits = GAP_BITS;
+    u_pcm.half_period = 244.140;
+    if (distance > 0.0) begin
+      bits = $rtoi($ceil(distance * clk_period / 488.28));
+      u_pcm.half_period = distance * clk_period / (2.0 * bits);
+    end
+    shorten_frame(frame + 1, bits);
+    shorten_frame(frame + 2, GAP_BITS);
+
+    // Window read
+    if (window) begin
+      u_spi.hold_release = 1'b0;
+      u_spi.hold_until = 0.0;
+      release_after_sync(frame + 1, CLOSE_WRITE_CYCLE);
+      spi_frame(1'b0, ADDR_CS_CTRL, 32'h0, WRITE_EDGES, 40, '0, '0, what, value, done);
+      u_spi.hold_release = 1'b1;
+      u_spi.hold_until = 0.0;
+      landing = (u_spi.edge_times[40] - u_pcm.frame_starts[frame + 1]) / clk_period;
+      if (landing < 60.0 || landing > 61.5) begin
+        fail($sformatf("%s: CS_CTRL write of core frame %0d issued %0.1f cycles after its frame sync",
+                       what, frame, landing));
+      end
+      wait_window_done(what);
+      read_register(ADDR_CS_DATA_LO, word[31:0]);
+      read_register(ADDR_CS_DATA_HI, word[63:32]);
+      if (word != host_words[0]) begin
+        fail($sformatf("%s: call 0 word 0 reads %016h, expected %016h", what, word, host_words[0]));
+      end
+    end
+
+    // Length of the core frame, or the frame started by the close frame sync
+    wait (u_pcm.frames_started > frame + 1);
+    sync_time = u_pcm.frame_starts[frame + 1];
+    if (distance == 0.0) begin
+      wait_until(sync_time + 1000.0 * clk_period);
+      read_register(ADDR_LAST_FRAME_CYCLES, value);
+      close_cycles = value[15:0];
+      ended = frame;
+    end else begin
+      wait (u_pcm.frames_started > frame + 2);
+      measured = (u_pcm.frame_starts[frame + 2] - sync_time) / clk_period;
+      if (measured - distance > 0.01 || distance - measured > 0.01) begin
+        fail($sformatf("%s: frame sync %0.2f cycles after the last, %0.2f planned", what, measured, distance));
+      end else begin
+        close_reached[point] = 1'b1;
+      end
+      wait_until(u_pcm.frame_starts[frame + 2] + (2 * window_cycles + 100) * clk_period);
+      check_register(ADDR_LAST_FRAME_CYCLES, plain_cycles, '1,
+                     $sformatf("%s: LAST_FRAME_CYCLES after a frame sync %0.1f cycles from the end of step 4",
+                               what, distance - window_cycles));
+      ended = frame + 1;
+    end
+
+    // STATUS and records
+    read_register(ADDR_STATUS, value);
+    if (distance > 0.0) begin
+      $display("%t %s: frame sync %0.1f cycles from the end of step 4, STATUS %08h", $realtime, what,
+               distance - window_cycles, value);
+    end
+    if (value != expected_register(ADDR_STATUS, ended + 1, 1'b0)) begin
+      fail($sformatf("%s: STATUS %08h after core frame %0d, expected %08h", what, value, ended,
+                     expected_register(ADDR_STATUS, ended + 1, 1'b0)));
+    end
+    check_idle_count(ended, what);
+
+    // An overrun is cleared, so that each step is judged on its own.
+    if (value[OVERRUN]) begin
+      write_register(ADDR_STATUS, 32'h0000_0001);
+      #(20.0 * clk_period);
+      irq_seen = 1'b0;
+    end
+  endtask
+
+  task automatic close_sweep();
+    logic [63:0] word;
+    int frame;
+    int points;
+    int reached;
+
+    chip_reset(244.140);
+    write_register(ADDR_IRQ_EN, 32'h0000_0001);
+    write_register(ADDR_CALL_EN_LO, 32'h0000_0001);
+    start_idle_records();
+    irq_what = "close_sync sweep";
+    irq_seen = 1'b0;
+    irq_quiet = 1'b1;
+    pcm_plan++;
+    u_pcm.data_frames = 0;
+    u_pcm.start(0);
+    u_pcm.short_bits = LEAD_BITS;
+    shorten_frame(1, LEAD_BITS);
+    shorten_frame(2, GAP_BITS);
+
+    // Frame lengths. Core frames from 2 on have an equalizer half each.
+    close_step(2, 1'b0, 0.0, 0, "close_sync frame of call 0");
+    plain_cycles = close_cycles;
+    close_step(4, 1'b1, 0.0, 0, "close_sync frame with a window read");
+    window_cycles = close_cycles;
+    if (window_cycles <= plain_cycles || window_cycles > plain_cycles + 16) begin
+      fail($sformatf("close_sync: core frame of %0d cycles with a window read, %0d without", window_cycles, plain_cycles));
+      return;
+    end
+    points = 2 * (window_cycles + SWEEP_MARGIN - plain_cycles) + 1;
+    $display("%t close_sync sweep: core frame %0d cycles, %0d with a window read, frame syncs %0d to %0d cycles after the last in %0d steps",
+             $realtime, plain_cycles, window_cycles, plain_cycles, window_cycles + SWEEP_MARGIN, points);
+
+    // Two core frames a step
+    for (int point = 0; point < points; point++) begin
+      close_reached[point] = 1'b0;
+    end
+    frame = 6;
+    for (int point = 0; point < points; point++) begin
+      close_step(frame, 1'b1, plain_cycles + 0.5 * point, point, "close_sync sweep");
+      frame += 2;
+    end
+    u_pcm.stop();
+    u_pcm.half_period = 244.140;
+
+    window_read(0, 0, word, "close_sync end of sweep");
+    #(200.0 * clk_period);
+    check_idle_count(frame - 1, "close_sync: end of sweep");
+    reached = 0;
+    for (int point = 0; point < points; point++) begin
+      reached += close_reached[point];
+    end
+    $display("%t close_sync sweep: %0d of %0d frame sync distances reached", $realtime, reached, points);
+    if (reached < points) begin
+      fail($sformatf("close_sync sweep reached %0d of %0d frame sync distances", reached, points));
+    end
+    irq_quiet = 1'b0;
+    record_mode = RECORDS_NONE;
+  endtask
+
+  task automatic test_close_sync();
+    hook = HOOK_NONE;
+    case_name = "close_sync";
+    watchdog_ns = 6.0e6;
+    chip_reset(244.140);
+    check_id();
+    close_host_fields();
+    close_activations();
+    close_sweep();
+  endtask
+
   // PLAIN CASES
   function automatic realtime case_time();
     return 2.0 * (case_frames + 8) * 512.0 * case_half_period + config_count * 12000.0 + 2.0e6;
@@ -1840,6 +2220,7 @@ module laoag_dp_tb;
       "cs_framing": test_cs_framing();
       "window": test_window();
       "spi_read": test_spi_read();
+      "close_sync": test_close_sync();
       "eq_single": test_eq_cases();
       "eq_neighbours", "bulk480", "reuse", "lanes_any", "roll": test_case(test_name);
       default: fail($sformatf("unknown test '%s'", test_name));
