@@ -139,6 +139,17 @@ RANDOM_STARTS ?= 8
 random-start:
 	cd $(PROJECT_DIR) && tests/lanes.sh --random-starts $(RANDOM_STARTS) 2 all
 
+# LATE FRAME START PROBE
+# Frame syncs held behind the activations of a frame end, against how late their frame then
+# starts; reports where call 0's and call 1's records first change. Not in CI.
+LATE_LANES ?= 2
+.PHONY: late-start-probe late-start-probe-selftest
+late-start-probe:
+	cd $(PROJECT_DIR) && tests/late_start_probe.py --lanes $(LATE_LANES) --jobs 3
+
+late-start-probe-selftest:
+	cd $(PROJECT_DIR) && tests/late_start_probe.py --lanes $(LATE_LANES) --self-test
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \

@@ -7,13 +7,14 @@ sends soft symbols to the DSPs on a host port with a forwarded clock. These
 notes give what the board and the package must provide and what the chip does
 at its pins.
 
-These notes are those of release 1.1: the RTL frozen at commit ``b82a4f6``, with fraction
-bits on the phase-roll loop's ``freq``, as run ``signoff_skew`` (commit ``2d3f8b7``, with the
-clock tree's skew bound of ``5d0405c``) took it to a sealed and filled GDS, with the hand-off
-views written from that layout. That run ended open on the mutants check alone, with every
-script of the project passing, so the chip is not signed off (Known limits). Release 1.0 was
-the RTL of commit ``00bf1ee``, whose phase-roll loop never leaves its start values, as run
-``signoff_eco`` took it to a GDS; release 1.1 replaces it.
+These notes are those of release 1.2: the RTL of commit ``dd8c723``, in which a frame sync
+that meets the activations or the window access of a frame end waits for that work and is not
+an overrun, as run ``signoff_close`` (commit ``e7a425c``) took it to a sealed and filled GDS,
+with the hand-off views written from that layout. That run ended open on the mutants check
+alone, with every script of the project passing, so the chip is not signed off (Known limits).
+Release 1.1 was the RTL of commit ``b82a4f6``, which took such a frame sync as an overrun, as
+run ``signoff_skew`` took it to a GDS; release 1.2 replaces it. Release 1.0 was the RTL of
+commit ``00bf1ee``, whose phase-roll loop never leaves its start values.
 
 Package and pinout
 ------------------
@@ -371,9 +372,8 @@ patterns (*Laoag-DP scan*, Fault coverage).
 Figures
 -------
 
-The figures below come from run ``signoff_skew``, the whole sign-off of the frozen
-RTL, and renew at each release run. Run ``signoff_repeat`` built the same layout
-again on a new machine and gave the same figures and hand-off views.
+The figures below come from run ``signoff_close``, the whole sign-off of release
+1.2, and renew at each release run.
 
 .. list-table::
    :header-rows: 1
@@ -383,23 +383,23 @@ again on a new machine and gave the same figures and hand-off views.
    * - verdict
      - SIGNOFF OPEN, with 27 checks passed and the mutants check open
    * - power, ``func``, typical corner, bench ``workload``
-     - 28.4 mW
+     - 26.5 mW
    * - static drop on ``VDD``, against 3% of the supply
-     - 0.18% (2.16 mV)
+     - 0.18% (2.20 mV)
    * - static drop on ``VSS``, against 3% of the supply
-     - 0.16% (1.86 mV)
+     - 0.16% (1.87 mV)
    * - decap cells
-     - 168,136 cells, 2.10 mm2
+     - 168,205 cells, 2.10 mm2
    * - worst slack in ``func``, setup (slow) and hold (fast)
-     - +1.222 ns and +0.071 ns
+     - +1.264 ns and +0.069 ns
    * - worst slack in ``shift``, setup (slow) and hold (fast)
-     - +1.886 ns and +0.071 ns
+     - +1.939 ns and +0.069 ns
    * - worst frame, bench ``workload``, two lanes
      - 9,832 of 10,937 ``clk`` cycles
    * - mutants caught over all modules, against a bar of 26
      - 25 of 30
    * - cells, by the sign-off's count
-     - 47,346, against about 32,000 planned
+     - 47,409, against about 32,000 planned
    * - Pad.fR markers at the bond pads, noted and not counted
      - 970
 
@@ -408,6 +408,12 @@ Known limits
 
 - The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change no output in the bench's cases at their own PCM clocks or at ten faster ones (run ``mutants_pcm_probe``).
 - A bench's PCM clock far above 2.048 MHz can put a call's samples ahead of its finishing; the chip then leaves the model, and beyond that its four-slot PCM queue drops slots and the frame is lost without a status bit (*Laoag-DP interface*, frame timing). At 2.048 MHz this cannot arise.
+- A frame sync that meets the activations or the window access at a frame
+  end waits for that work, and its frame starts late. With enough work left
+  the calls of slot 0 then take their next received sample before the late
+  frame's finishing: at two lanes from 207 cycles of work left for call 0 and
+  66.5 for call 1 (run ``late_start_probe``, *Laoag-DP interface*, Frame
+  timing). Keep activations and window accesses clear of the frame sync.
 - The phase-roll loop's gains must suit the far echo level. The host sets
   ``loop_k1/loop_k2`` to 6/15 for a far echo 6 to 12 dB below the transmit
   signal and 3/12 for one 24 dB below, with or without a far-end signal
@@ -422,8 +428,8 @@ Known limits
   markers and does not count them.
 - The cell count is far over the plan at every lane count. No function was
   cut to meet the plan.
-- The shift simulation never drops ``scan_en``, so capture is not simulated,
-  and neither scan simulation includes cell timing.
+- Neither scan simulation includes cell timing, and no test pattern set has
+  been generated.
 - RTL simulations from random start states are not part of the sign-off,
   which starts the RTL runs from zeros. Every testbench run passes from eight
   random start states (run ``random_start``). A simulation that holds

@@ -145,13 +145,31 @@ for that work and is not an overrun, up to the last cycle of that work. Only
 one frame sync waits: a second one that arrives before the waiting frame has
 started skips its frame and sets ``OVERRUN``. The waiting frame starts late by
 the work that was left. New samples are written at once while it waits, and
-held for at most 96 cycles once it runs (below). When much work is left, the
-calls of the first slots can
-therefore take their next received sample before the late frame's finishing
-has read ``rx``. By the cycle counts of the design this begins at about 250
-cycles of work left when the frame sync reaches the core, or some 28
-activations. It was not simulated, and the first sentence of this section
-already rules it out. A bench may run
+held for at most 96 cycles once it runs (below). When enough work is left, the
+calls of slot 0 therefore take their next received sample before the late
+frame's echo finishing has read ``rx``, so that frame's own sample of the
+call is lost and the next one is used twice. The probe of a late frame start
+(*Top-level testbench*, Late frame start probe; run ``late_start_probe``)
+finds the edge at these amounts of work left when the frame sync reaches the
+core, in ``clk`` cycles, with activations of 9 cycles in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Call 0
+     - Call 1
+   * - 2
+     - 207 (23.0)
+     - 66.5 (7.4)
+   * - 4
+     - 279 (31.0)
+     - 297.5 (33.1)
+
+The probe judges calls 0 and 1 alone. The samples of other calls come at least
+one slot (342 cycles) later, but so does their finishing, and their edges were
+not measured. A frame sync meets that work only when a core frame, step 4 included, runs past the
+next frame sync, which the first sentence of this section rules out. A bench may run
 ``pcm_clk`` faster than 2.048 MHz when few calls are active, as long as each
 frame is longer than the core's frame and each call's new samples land after
 its echo finishing in the running frame; the case generator checks both, with a

@@ -320,6 +320,8 @@ output register) the falling edge, 144 to 966 were held by a closed clock gate
 and none was left unclocked; 1,433 to 2,269 changed, and 384 to 640 values
 followed from the SRAMs and were not compared. The simulation takes 7 to 9 s
 and the target about 16 s.
+On the layout of run ``signoff_close`` (release 1.2) it passed with 121,616
+values compared and 8,000 unknown in the model.
 
 ``make capture-sim-selftest`` runs two faulty netlists. With the select of the
 PCM clock mux tied low, 111 PCM registers are not clocked in test mode and
@@ -353,8 +355,8 @@ the chip outputs. To be fast, only the cells whose inputs differ from the
 fault-free chip are evaluated again; ``--check-full 50`` evaluates 50 of the
 faults in full as well and fails on any difference.
 
-In run ``fault_coverage_repeat`` (the netlist of run ``signoff_repeat``, all
-123,516 faults, 32 patterns, seed 1) the coverage is 78.2%:
+In run ``fault_coverage_close`` (the netlist of run ``signoff_close``, all
+123,224 faults, 32 patterns, seed 1) the coverage is 78.1%:
 
 .. list-table::
    :header-rows: 1
@@ -363,26 +365,27 @@ In run ``fault_coverage_repeat`` (the netlist of run ``signoff_repeat``, all
      - Detected by capture
      - By capture or shift
    * - 1
-     - 31.2%
-     - 40.4%
+     - 30.7%
+     - 40.0%
    * - 4
-     - 56.7%
-     - 61.4%
+     - 56.4%
+     - 61.2%
    * - 16
-     - 72.2%
-     - 75.0%
+     - 71.8%
+     - 74.7%
    * - 32
-     - 75.7%
-     - 78.2%
+     - 75.4%
+     - 78.1%
 
-Of the 26,889 faults not detected, 11,120 are excited but blocked before any
-register in every pattern, 8,210 reach only SRAM inputs, whose outputs the
-model takes as unknown, 4,101 are never excited, 2,290 follow ``scan_en``,
-``test_mode`` or ``rst_n``, which capture holds, 872 sit on tie cells and 288
+Of the 26,972 faults not detected, 11,465 are excited but blocked before any
+register in every pattern, 8,330 reach only SRAM inputs, whose outputs the
+model takes as unknown, 3,834 are never excited, 2,062 follow ``scan_en``,
+``test_mode`` or ``rst_n``, which capture holds, 910 sit on tie cells and 362
 reach registers only as unknown values. The faults on ``scan_en`` held at 0 in
 capture would stop the chains from shifting, but only the nets of the shift
 path are counted as detected by shift. The figure is that of random patterns,
-not of a generated pattern set, and no bar is set for it.
+not of a generated pattern set, and no bar is set for it. On the layout of
+release 1.1 the same settings gave 78.2% (run ``fault_coverage_repeat``).
 
 ``make fault-coverage-selftest`` checks that the faults on a buffer between two
 registers are detected and that those on a buffer added to a copy of the

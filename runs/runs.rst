@@ -346,3 +346,32 @@ later runs are held to it within 2%.
      - none
      - not routed
      - none
+   * - ``late_start_probe``, frame syncs held behind the activations of a
+       frame end, call 0's and call 1's records against the work left
+     - RTL simulation: call 0's records change from 207 cycles of work left
+       at two lanes and 279 at four, call 1's from 66.5 and 297.5
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+   * - ``signoff_close``, ``make signoff`` from a clean checkout of
+       ``e7a425c`` (the frame sync mend)
+     - sealed and filled GDS, SIGNOFF OPEN on mutants alone (25 of 30), every
+       project script passed; release 1.2
+     - +1.264 (sign-off, func slow; shift slow +1.939)
+     - 0.0
+     - +0.069 (fast)
+     - 23 tracks
+     - 0 router violations, routing check passed
+     - 5,342,559
+   * - ``fault_coverage_close``, the netlist of ``signoff_close``, all
+       123,224 output stuck-at faults, 32 random capture patterns
+     - fault coverage estimate: 78.11% (75.44% by capture alone)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - as ``signoff_close``

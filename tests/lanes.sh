@@ -6,15 +6,22 @@ cd "$root"
 
 usage() {
   echo "usage: tests/lanes.sh [--random-starts N] LANES RUN..." >&2
+  echo "       tests/lanes.sh --build-only LANES" >&2
   echo "  LANES is 2, 3 or 4; each RUN is a bench run of design.json, such as workload, or all" >&2
   echo "  --random-starts N runs each RUN from N random start states (seeds 1 to N), in which" >&2
   echo "  every register, memory word and uninitialised bench variable starts random" >&2
+  echo "  --build-only builds the bench in build/lanes/lanes_LANES/obj and runs nothing" >&2
   exit 1
 }
 
 # ARGUMENTS
 starts=0
-if [ "${1:-}" = --random-starts ]; then
+build_only=0
+if [ "${1:-}" = --build-only ] && [ $# -eq 2 ]; then
+  build_only=1
+  shift
+  set -- "$1" all
+elif [ "${1:-}" = --random-starts ]; then
   if [ $# -lt 2 ] || [[ ! "$2" =~ ^[1-9][0-9]*$ ]]; then
     echo "lanes.sh: --random-starts needs a count of 1 or more" >&2
     usage
@@ -133,6 +140,9 @@ else
     exit 1
   fi
   echo "$stamp" > "$work/stamp"
+fi
+if [ $build_only -eq 1 ]; then
+  exit 0
 fi
 
 # RUNS
