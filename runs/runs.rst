@@ -375,3 +375,12 @@ later runs are held to it within 2%.
      - none
      - not routed
      - as ``signoff_close``
+   * - ``release_1.2``, commit ``905c635`` (the layout of ``signoff_close``
+       with the hand-off views written from it; sources as signed)
+     - release packed, verdict OPEN (mutants)
+     - as ``signoff_close``
+     - as ``signoff_close``
+     - as ``signoff_close``
+     - as ``signoff_close``
+     - as ``signoff_close``
+     - as ``signoff_close``
