@@ -555,7 +555,7 @@ module laoag_dp_tb;
   endtask
 
   // RECORD COMPARISON
-  typedef enum int {RECORDS_NONE, RECORDS_CASE, RECORDS_IDLE} record_mode_t;
+  typedef enum int {RECORDS_NONE, RECORDS_CASE, RECORDS_IDLE, RECORDS_LATE} record_mode_t;
   record_mode_t record_mode = RECORDS_NONE;
   int           record_index = 0;         // next expected record of the case
   int           record_failures = 0;
@@ -612,6 +612,7 @@ module laoag_dp_tb;
             record_index++;
           end
           RECORDS_IDLE: check_idle_record(record, moment);
+          RECORDS_LATE: late_record(record, moment);
           default: fail($sformatf("record %012h while none is expected", record));
         endcase
       end
@@ -2156,6 +2157,316 @@ module laoag_dp_tb;
     close_sweep();
   endtask
 
+  // LATE FRAME START
+  // Not a sign-off run. Call 0, and call 1 with +late_pair, receive pseudo-random mu-law codes
+  // and print their records, which must not depend on how late core frame LATE_SHORT starts.
+  localparam int  LATE_FRAMES = 56;           // frame syncs before the end
+  localparam int  LATE_SHORT = 6;             // even, so that its sample reaches a record directly
+  localparam int  LATE_SYNC_BITS = 9;
+  localparam int  LATE_READ_MARGIN = 100;     // cycles past the end of the activations
+  localparam real LATE_SECOND_WRITE = 390.0;  // cycles from the CALL_EN_LO write to the CALL_EN_HI one
+  localparam real PCM_HALF_PERIOD = 244.140;
+
+  int  late_calls = 32;                       // activated in core frame LATE_SHORT - 1
+  int  late_background = 0;                   // idle calls from call 2 on, active throughout
+  real late_cycles = 0.0;                     // from the frame sync that starts PCM frame LATE_SHORT
+  int  late_seed = 1;
+  int  late_alter = -1;                       // PCM frame whose call 0 code is changed
+  int  late_copy = -1;                        // PCM frame that takes the next one's rx codes
+  bit  late_pair = 1'b0;
+  int  late_index [0:1];
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] value;
+    value = state;
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  function automatic void late_record(input logic [47:0] record, input realtime moment);
+    int call;
+    call = record[45:40];
+    if (call > 1 || (call == 1 && !late_pair)) begin
+      check_idle_record(record, moment);
+      return;
+    end
+    if (!call_enable[call]) begin
+      fail($sformatf("record %012h of call %0d, which is not enabled", record, call));
+    end
+    if (record[47] == idle_seen[call]) begin
+      fail($sformatf("record %012h of call %0d has the first-symbol flag %b", record, call, record[47]));
+    end
+    idle_seen[call] = 1'b1;
+    $display("LATE_RECORD call %0d index %0d frame %0d record %012h", call, late_index[call],
+             u_pcm.frames_started - 2, record);
+    late_index[call]++;
+    idle_last_call = call;
+    idle_last_time = moment;
+  endfunction
+
+  // Codes of every PCM frame, idle but for slot 0. The transmit codes keep the near taps
+  // moving, so that every received sample reaches the later records through the residual.
+  task automatic late_codes();
+    logic [31:0] state;
+    logic [7:0] codes [0:LATE_FRAMES][0:3];   // rx and tx of calls 0 and 1
+    state = 32'h9E37_79B9 ^ late_seed;
+    for (int frame = 0; frame <= LATE_FRAMES; frame++) begin
+      for (int index = 0; index < 4; index++) begin
+        state = next_random(state);
+        codes[frame][index] = late_pair || index % 2 == 0 ? state[15:8] : 8'hFF;
+      end
+
+      // Neighbouring frames differ, so a sample taken a frame early always shows.
+      for (int call = 0; call < 2; call++) begin
+        if (frame > 0 && (late_pair || call == 0) && codes[frame][call] == codes[frame - 1][call]) begin
+          codes[frame][call] ^= 8'h01;
+        end
+      end
+    end
+
+    // Changes for the self-test
+    if (late_alter >= 0 && late_alter <= LATE_FRAMES) begin
+      codes[late_alter][0] ^= 8'h10;
+    end
+    if (late_copy >= 0 && late_copy < LATE_FRAMES) begin
+      codes[late_copy][0] = codes[late_copy + 1][0];
+      codes[late_copy][1] = codes[late_copy + 1][1];
+    end
+
+    for (int frame = 0; frame <= LATE_FRAMES; frame++) begin
+      for (int slot = 0; slot < 32; slot++) begin
+        u_pcm.slot_words[frame * 32 + slot] = 32'hFFFF_FFFF;
+      end
+      u_pcm.slot_words[frame * 32] = {codes[frame][0], codes[frame][1], codes[frame][2], codes[frame][3]};
+    end
+    u_pcm.data_frames = LATE_FRAMES + 1;
+  endtask
+
+  // A record follows one T/2 sample in two, so half of the residuals reach the records only
+  // through the taps. near_shift is set to 4 to carry every residual into the later ones.
+  task automatic late_host_fields();
+    logic [63:0] word;
+    for (int word_number = 0; word_number < 2; word_number++) begin
+      word = (word_number == 0) ? read_call_word0(3) : 64'h0000_0000_0000_2000;
+      if (word_number == 0) begin
+        word[12:9] = 4'd4;
+      end
+      write_register(ADDR_CS_DATA_LO, word[31:0]);
+      write_register(ADDR_CS_DATA_HI, word[63:32]);
+      for (int call = 0; call < 64; call++) begin
+        if (call == 0 || (call == 1 && late_pair) || (call >= 2 && call < 2 + late_background)
+            || call >= 64 - late_calls) begin
+          write_register(ADDR_CS_CTRL, {15'b0, 1'b1, 7'b0, 3'(word_number), 6'(call)});
+          wait_window_done("late_start host fields");
+        end
+      end
+    end
+  endtask
+
+  // PCM frame LATE_SHORT runs at its own rate. Each change is made at the falling edge before
+  // a frame sync is sampled. The rising edge after it is already scheduled at the old rate, and
+  // every half period after that sync follows the new one.
+  task automatic late_clock(input realtime short_half_period);
+    wait (u_pcm.frames_started > LATE_SHORT - 1);
+    @(posedge u_pcm.pcm_fs);
+    @(negedge u_pcm.pcm_clk);
+    u_pcm.half_period = short_half_period;
+    wait (u_pcm.frames_started > LATE_SHORT);
+    @(posedge u_pcm.pcm_fs);
+    @(negedge u_pcm.pcm_clk);
+    u_pcm.half_period = PCM_HALF_PERIOD;
+  endtask
+
+  task automatic late_enable(input logic [6:0] address, input logic [31:0] enables, input realtime target,
+                            input real cycle);
+    logic [31:0] value;
+    real landing;
+    int done;
+    wait_until(target - 5000.0);
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = target;
+    spi_frame(1'b0, address, enables, WRITE_EDGES, 40, '0, '0, "late_start enables", value, done);
+    u_spi.hold_until = 0.0;
+    landing = (u_spi.edge_times[40] - u_pcm.frame_starts[LATE_SHORT]) / clk_period;
+    if (landing < cycle - 0.5 || landing > cycle + 1.0) begin
+      fail($sformatf("late_start: enable write issued %0.1f cycles after the frame sync, planned %0.1f", landing, cycle));
+    end
+  endtask
+
+  task automatic test_late_start();
+    realtime short_half_period;
+    realtime target;
+    real distance;
+    real issued;
+    real start_cycle;
+    logic [31:0] enables;
+    logic [31:0] value;
+    logic [63:0] word;
+    int done;
+    int frame_cycles;
+    int due;
+
+    // Settings
+    if (!$value$plusargs("late_calls=%d", late_calls)) begin
+      late_calls = 32;
+    end
+    if (!$value$plusargs("late_cycles=%f", late_cycles)) begin
+      late_cycles = 0.0;
+    end
+    if (!$value$plusargs("late_seed=%d", late_seed)) begin
+      late_seed = 1;
+    end
+    if (!$value$plusargs("late_alter=%d", late_alter)) begin
+      late_alter = -1;
+    end
+    if (!$value$plusargs("late_copy=%d", late_copy)) begin
+      late_copy = -1;
+    end
+    if (!$value$plusargs("late_background=%d", late_background)) begin
+      late_background = 0;
+    end
+    late_pair = $test$plusargs("late_pair");
+    if (late_background < 0 || late_calls < 0 || late_calls + late_background > 62) begin
+      fail($sformatf("late_start: +late_calls=%0d and +late_background=%0d, they must be 0 or more and 62 at most",
+                     late_calls, late_background));
+      return;
+    end
+    if (late_cycles == 0.0) begin
+      late_cycles = 2.0 * LATE_SYNC_BITS * PCM_HALF_PERIOD / clk_period;
+    end
+    short_half_period = late_cycles * clk_period / (2.0 * LATE_SYNC_BITS);
+    if (short_half_period < 20.0) begin
+      fail($sformatf("late_start: +late_cycles=%0.2f needs a pcm_clk half period of %0.3f ns", late_cycles,
+                     short_half_period));
+      return;
+    end
+
+    hook = HOOK_NONE;
+    case_name = "late_start";
+    watchdog_ns = 10.0e6;
+    chip_reset(PCM_HALF_PERIOD);
+    check_id();
+    late_host_fields();
+    late_codes();
+
+    write_register(ADDR_IRQ_EN, 32'h0000_0001);
+    enables = late_pair ? 32'h0000_0003 : 32'h0000_0001;
+    for (int call = 2; call < 2 + late_background; call++) begin
+      enables[call] = 1'b1;
+    end
+    write_register(ADDR_CALL_EN_LO, enables);
+    start_idle_records();
+    first_frame[0] = -1;
+    for (int call = 2; call < 2 + late_background; call++) begin
+      first_frame[call] = 0;
+    end
+    late_index = '{0, 0};
+    record_mode = RECORDS_LATE;
+    irq_what = "late_start";
+    irq_seen = 1'b0;
+    irq_quiet = 1'b1;
+
+    // Short PCM frames, one full frame, then the frame of LATE_SYNC_BITS at its own rate
+    pcm_plan++;
+    u_pcm.start(0);
+    u_pcm.short_bits = LEAD_BITS;
+    for (int index = 1; index < LATE_SHORT - 1; index++) begin
+      shorten_frame(index, LEAD_BITS);
+    end
+    shorten_frame(LATE_SHORT, LATE_SYNC_BITS);
+    fork
+      late_clock(short_half_period);
+    join_none
+
+    // Core frame of call 0 alone
+    wait (u_pcm.frames_started > LATE_SHORT - 1);
+    wait_until(u_pcm.frame_starts[LATE_SHORT - 1] + 1000.0 * clk_period);
+    read_register(ADDR_LAST_FRAME_CYCLES, value);
+    plain_cycles = value[15:0];
+    if (late_cycles < plain_cycles + 16) begin
+      fail($sformatf("late_start: a frame sync %0.1f cycles into a core frame of %0d cycles meets its rounds",
+                     late_cycles, plain_cycles));
+      return;
+    end
+    if (late_calls > 32 && plain_cycles < CLOSE_WRITE_CYCLE + LATE_SECOND_WRITE + 40) begin
+      fail($sformatf("late_start: %0d activations need two enable writes, which a core frame of %0d cycles cannot hold",
+                     late_calls, plain_cycles));
+      return;
+    end
+
+    // Enables in the rounds of core frame LATE_SHORT - 1, CALL_EN_LO first if it has any
+    target = u_pcm.frame_starts[LATE_SHORT - 1] + 512.0 * PCM_HALF_PERIOD + CLOSE_WRITE_CYCLE * clk_period;
+    if (late_calls > 32) begin
+      for (int call = 64 - late_calls; call < 32; call++) begin
+        enables[call] = 1'b1;
+        first_frame[call] = LATE_SHORT;
+      end
+      late_enable(ADDR_CALL_EN_LO, enables, target, CLOSE_WRITE_CYCLE);
+      target += LATE_SECOND_WRITE * clk_period;
+    end
+    if (late_calls > 0) begin
+      enables = '0;
+      for (int call = (late_calls > 32 ? 32 : 64 - late_calls); call < 64; call++) begin
+        enables[call - 32] = 1'b1;
+        first_frame[call] = LATE_SHORT;
+      end
+      late_enable(ADDR_CALL_EN_HI, enables, target,
+                  late_calls > 32 ? CLOSE_WRITE_CYCLE + LATE_SECOND_WRITE : CLOSE_WRITE_CYCLE);
+    end
+
+    // Length of the frame with the activations, read after its end and before the end of the
+    // late frame. The read is placed by a bound of 9 cycles an activation and then checked.
+    wait (u_pcm.frames_started > LATE_SHORT);
+    start_cycle = late_cycles > plain_cycles + 9.0 * late_calls ? late_cycles : plain_cycles + 9.0 * late_calls;
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = u_pcm.frame_starts[LATE_SHORT] + (start_cycle + LATE_READ_MARGIN) * clk_period;
+    spi_frame(1'b1, ADDR_LAST_FRAME_CYCLES, '0, READ_EDGES, 8, '0, '0, "late_start LAST_FRAME_CYCLES", value, done);
+    u_spi.hold_until = 0.0;
+    frame_cycles = value[15:0];
+    issued = (u_spi.edge_times[8] - u_pcm.frame_starts[LATE_SHORT]) / clk_period;
+    wait (u_pcm.frames_started > LATE_SHORT + 1);
+    distance = (u_pcm.frame_starts[LATE_SHORT + 1] - u_pcm.frame_starts[LATE_SHORT]) / clk_period;
+    if (distance - late_cycles > 0.01 || late_cycles - distance > 0.01) begin
+      fail($sformatf("late_start: frame sync %0.2f cycles after the last, %0.2f planned", distance, late_cycles));
+    end
+    if (issued < frame_cycles + 4 || issued + 16 > (distance > frame_cycles ? distance : frame_cycles) + plain_cycles) begin
+      fail($sformatf("late_start: LAST_FRAME_CYCLES read %0.1f cycles into a core frame of %0d cycles", issued,
+                     frame_cycles));
+    end
+    $display("LATE_START lanes %0d calls %0d background %0d pair %0d seed %0d alter %0d copy %0d plain %0d frame_cycles %0d distance %0.2f work_left %0.2f",
+             lanes, late_calls, late_background, late_pair, late_seed, late_alter, late_copy, plain_cycles, frame_cycles, distance,
+             frame_cycles - distance);
+
+    // STATUS in the next PCM frame
+    wait_until(u_pcm.frame_starts[LATE_SHORT + 1] + u_pcm.frame_period() / 2.0);
+    read_register(ADDR_STATUS, value);
+    if (value != expected_register(ADDR_STATUS, LATE_SHORT + 1, 1'b0)) begin
+      fail($sformatf("late_start: STATUS %08h after the late frame sync, expected %08h", value,
+                     expected_register(ADDR_STATUS, LATE_SHORT + 1, 1'b0)));
+    end
+
+    // End of the run
+    wait (u_pcm.frames_started > LATE_FRAMES);
+    u_pcm.stop();
+    window_read(0, 0, word, "late_start end");
+    if (word != host_words[0]) begin
+      fail($sformatf("late_start: call 0 word 0 reads %016h, expected %016h", word, host_words[0]));
+    end
+    #(200.0 * clk_period);
+    check_idle_count(LATE_FRAMES - 1, "late_start: idle calls");
+    due = (LATE_FRAMES - 4) / 2 + 1;
+    for (int call = 0; call < (late_pair ? 2 : 1); call++) begin
+      if (late_index[call] != due) begin
+        fail($sformatf("late_start: call %0d sent %0d records, %0d expected", call, late_index[call], due));
+      end
+    end
+    check_register(ADDR_STATUS, expected_register(ADDR_STATUS, LATE_FRAMES, 1'b0), '1, "late_start: STATUS at the end");
+    irq_quiet = 1'b0;
+    record_mode = RECORDS_NONE;
+  endtask
+
   // PLAIN CASES
   function automatic realtime case_time();
     return 2.0 * (case_frames + 8) * 512.0 * case_half_period + config_count * 12000.0 + 2.0e6;
@@ -2221,6 +2532,7 @@ module laoag_dp_tb;
       "window": test_window();
       "spi_read": test_spi_read();
       "close_sync": test_close_sync();
+      "late_start": test_late_start();
       "eq_single": test_eq_cases();
       "eq_neighbours", "bulk480", "reuse", "lanes_any", "roll": test_case(test_name);
       default: fail($sformatf("unknown test '%s'", test_name));
