@@ -52,9 +52,10 @@ overrun, a frame count that moves on and the records due.
 With the mended RTL, ``tests/lanes.sh 2 all`` passed all 12 runs, 8 random
 starts of ``close_sync`` passed, and the sign-off command's ``design``,
 ``bench`` (17 of 17 items) and ``coverage`` checks passed (lines 99.31%,
-branches 98.90%), all in a scratch copy. ``tests/lanes.sh 3 all`` and
-``4 all`` were not run. The whole sign-off of the mended design is its own
-run.
+branches 98.90%), all in a scratch copy. The whole sign-off of the mended
+design is run ``signoff_close``. Later, at commit ``976d3bd``, ``tests/lanes.sh
+3 all`` and ``4 all`` passed all 12 runs each, and ``make random-start`` all
+96 runs (12 runs from eight random starts each, 2 min 51 s).
 
 What the run does not show:
 
