@@ -150,6 +150,17 @@ late-start-probe:
 late-start-probe-selftest:
 	cd $(PROJECT_DIR) && tests/late_start_probe.py --lanes $(LATE_LANES) --self-test
 
+# FRAME SYNC LATENCY AND PCM QUEUE PROBE
+# Every frame sync's latency to the sequencer, each frame's cycle count against the interface's
+# count, and the slots that the PCM queue drops, for bench runs at their own or given PCM half
+# periods (ns). Reports, does not judge. Not in CI.
+PCM_LANES ?= 2
+PCM_RUNS ?=
+PCM_HALVES ?= case
+.PHONY: pcm-probe
+pcm-probe:
+	cd $(PROJECT_DIR) && tests/pcm_probe/run.sh $(PROJECT_DIR)/build/pcm_probe $(PCM_LANES) "$(PCM_RUNS)" "$(PCM_HALVES)"
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.def
 	python3 $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD)/placed.def \

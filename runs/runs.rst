@@ -384,3 +384,16 @@ later runs are held to it within 2%.
      - as ``signoff_close``
      - as ``signoff_close``
      - as ``signoff_close``
+   * - ``pcm_probe``, frame sync latency, frame lengths and PCM queue drops
+       at the cases' own clocks and at 2 to 6 ``clk`` cycles a bit, RTL of
+       ``d72930f`` at two, three and four lanes
+     - RTL simulation: every frame's count as the interface gives it; syncs
+       reach an idle core 4.0 to 5.0 cycles after their edge; at four lanes
+       call 63 alone drops slots at 2 cycles a bit and not at 2.45, the eight
+       calls of ``lanes_any`` at 4 and not at 5 or 6
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
