@@ -209,14 +209,18 @@ enables and Call-state window).
    * - soft reset
      - a write of 1 to ``CTRL.SOFT_RESET``
      - the core logic behind the crossings, for 256 ``clk`` cycles (2.9 us)
-     - ``host_clk`` keeps running. ``host_valid`` falls on its next enable
-       cycle, the FIFO empties and the next record starts with ``host_sync``.
-       ``irq`` falls, since ``IRQ_EN`` is cleared. PCM slots are dropped until
-       the first frame sync after the release. SPI accesses are refused.
+     - ``host_clk`` keeps running. ``host_valid`` falls and ``host_data``
+       goes to 0 on its next enable cycle, the FIFO empties and the next
+       record starts with ``host_sync``. ``irq`` falls, since ``IRQ_EN`` is
+       cleared. PCM slots are dropped until the first frame sync after the
+       release. SPI accesses are refused.
    * - SPI frame reset
      - ``spi_cs_n`` high
      - the SPI bit counter and frame state
      - ``spi_miso`` low
+
+The first frame sync after ``rst_n`` or after a soft reset starts no core
+frame and is not counted in ``STATUS``.
 
 The write that starts a soft reset is acknowledged first. An access that
 arrives in the next 256 cycles, or that is in flight when the reset starts,
@@ -407,7 +411,14 @@ Known limits
 ------------
 
 - The chip is not signed off. The mutants check is below its bar (25 of 30 against 26), with five survivors that change no output in the bench's cases at their own PCM clocks or at ten faster ones (run ``mutants_pcm_probe``).
-- A bench's PCM clock far above 2.048 MHz can put a call's samples ahead of its finishing; the chip then leaves the model, and beyond that its four-slot PCM queue drops slots and the frame is lost without a status bit (*Laoag-DP interface*, frame timing). At 2.048 MHz this cannot arise.
+- A bench's PCM clock above 2.048 MHz must keep the conditions of
+  *Laoag-DP interface*, Frame timing: at least 6 ``clk`` cycles a bit, frames
+  longer than the core's, and each call's samples after its finishing.
+  Otherwise a call's samples can land ahead of its finishing, and the chip
+  leaves the model, or slots can come faster than the port writes them (at
+  four lanes only three pairs in a round); the four-slot PCM queue then drops
+  slots and the frame is lost without a status bit. At 2.048 MHz this cannot
+  arise.
 - A frame sync that meets the activations or the window access at a frame
   end waits for that work, and its frame starts late. With enough work left
   the calls of slot 0 then take their next received sample before the late

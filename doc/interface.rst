@@ -103,6 +103,8 @@ of ``rst_n``, with ``spi_sck`` low from before the release. After a reset no cal
 is enabled, every law bit selects mu-law and the core waits for a frame sync.
 The PCM port leaves reset at the second rising edge of ``pcm_clk`` after
 ``rst_n`` rises, so a frame sync sampled at that edge or earlier is not seen.
+The first frame sync after ``rst_n`` or after a soft reset starts no core frame
+and is not counted in ``STATUS``.
 
 PCM highways
 ------------
@@ -135,15 +137,36 @@ Frame timing
 ~~~~~~~~~~~~
 
 A core frame must end before the next frame sync reaches the core. Its length
-in ``clk`` cycles is about ``72 * rounds + 8 * active_calls + 100``, where
-``rounds`` follows from the job list (*Laoag-DP design specification*, jobs and
-rounds). With all 64 calls active this is within 7,200 cycles at three lanes,
-and within the 10,937-cycle frame at two. A frame sync that arrives while the
-core is busy skips that frame and sets ``STATUS.OVERRUN``. One that arrives
-while the core performs an activation or window access between frames waits
-for that work and is not an overrun, up to the last cycle of that work. Only
-one frame sync waits: a second one that arrives before the waiting frame has
-started skips its frame and sets ``OVERRUN``. The waiting frame starts late by
+in ``clk`` cycles, which ``LAST_FRAME_CYCLES`` gives, is exactly
+``72 * rounds + 8 * active_calls + 100`` for a frame with an active call and 45
+for a frame with none, where ``rounds`` follows from the job list
+(*Laoag-DP design specification*, jobs and rounds). Each activation at the
+frame end adds 9 cycles and a window access 4, and one more cycle comes when
+both are in the same frame end. With all 64 calls active and an equalizer half
+in each, a frame takes 9,828 cycles at two lanes, 6,804 at three and 5,220 at
+four. The counts held in every frame of every testbench run at two, three and
+four lanes (run ``pcm_probe``), whose frame ends had activations or a window
+access but never both; the cycle for both is the sequencer's logic.
+
+A frame sync reaches the core when the sequencer takes the PCM port's report
+of the frame, and the port reports a frame only once its last sample pair
+(calls 62 and 63) has been written. With that pair written, the sync reaches
+the core 4 to 5 ``clk`` cycles after the ``pcm_clk`` edge that sampled it, or 6
+if the synchronizer's first register resolves late. At 2.048 MHz that pair is
+captured a bit (43 cycles) before the sync, and it is always written by then
+when the core is idle or in step 4 (by the sequencer's logic). So every sync that finds the core idle or
+in step 4 reaches it 4 to 6 cycles after its edge (4.0 to 5.0 in simulation,
+run ``pcm_probe``). While the core runs its rounds, it may hold that pair for
+its call's finishing, up to 96 cycles for each call, and for a port cycle that
+no lane owns; a sync then reaches the core later, under 300 cycles after its
+edge by the port's logic, and finds it busy.
+
+A frame sync that reaches the core while it is busy skips that frame and sets
+``STATUS.OVERRUN``. One that reaches it while it performs an activation or
+window access between frames waits for that work and is not an overrun, up to
+the last cycle of that work. Only one frame sync waits: a second one that
+reaches the core before the waiting frame has started skips its frame and sets
+``OVERRUN``. The waiting frame starts late by
 the work that was left. New samples are written at once while it waits, and
 held for at most 96 cycles once it runs (below). When enough work is left, the
 calls of slot 0 therefore take their next received sample before the late
@@ -168,23 +191,43 @@ core, in ``clk`` cycles, with activations of 9 cycles in parentheses:
 
 The probe judges calls 0 and 1 alone. The samples of other calls come at least
 one slot (342 cycles) later, but so does their finishing, and their edges were
-not measured. A frame sync meets that work only when a core frame, step 4 included, runs past the
-next frame sync, which the first sentence of this section rules out. A bench may run
-``pcm_clk`` faster than 2.048 MHz when few calls are active, as long as each
-frame is longer than the core's frame and each call's new samples land after
-its echo finishing in the running frame; the case generator checks both, with a
-margin of 64 cycles on the second. A frame longer than the core's is not enough
-on its own: a pair that lands before its call's finishing waits up to 96
-cycles, is then written over the ``rx`` that the finishing has not yet read,
-and holds up the pairs behind it. The port's queue holds four slots, so when
-slots come faster than such waits let them out, it fills and drops slots, and a
-frame that lost a slot is not reported to the core (by the port's logic): it
-is not processed and sets no status bit. With one call active (the
-``eq_single`` case) the records differ from the model from ``pcm_clk`` at
-25 MHz (a 20 ns half period, a frame of about 900 cycles) and slots are
-dropped from 38.5 MHz (13 ns, about 580 cycles), against a core frame of about
-250 cycles by the formula above (run ``mutants_pcm_probe``). At 2.048 MHz
-slots are 342 cycles apart and neither can happen.
+not measured. A frame sync meets that work only when a core frame, step 4
+included, runs past the next frame sync, which the first sentence of this
+section rules out.
+
+A bench may run
+``pcm_clk`` faster than 2.048 MHz on three conditions, which suffice at every
+lane count from 2 to 4: a bit lasts at least 6 ``clk`` cycles (``pcm_clk`` up
+to 14.58 MHz at 87.5 MHz), each frame is longer than the core's frame, and each
+call's new samples land after its echo finishing in the running frame. Any set
+of calls that meets the last two may be active. The case generator checks the
+last two, with a margin of 64 cycles on the third, but not the first: its
+``bulk480`` case runs at 3.6 cycles a bit with one call.
+
+Slots are lost for two causes. A pair that lands before its call's finishing
+waits up to 96 cycles, is then written over the ``rx`` that the finishing has
+not yet read, and holds up the pairs behind it. And in a round the port writes
+a pair only in a cycle that no lane owns (*Laoag-DP design specification*,
+History and sample access): at four lanes every history bank is owned up to
+the round's pipeline tail, so the port writes at most three pairs, a slot and a
+half, in a round of 72 cycles, which is one slot in 48 cycles or 6 cycles a
+bit. Two and three lanes leave more cycles free. Where slots come faster than
+either cause lets them out, the port's queue of four slots fills and drops
+slots. A frame that lost a slot is not reported to the core (by the port's
+logic): it is not processed and sets no status bit.
+
+Run ``pcm_probe`` shows both. With call 63 alone (``bulk480``, one round at
+four lanes, its samples landing after its finishing), four lanes drop slots at
+2 cycles a bit (43.75 MHz) and lose half the frames, and drop none at 2.45
+(35.7 MHz); two and three lanes drop none at either. A frame of more rounds
+needs more cycles a bit at four lanes: the eight calls of ``lanes_any`` drop
+slots there at 4 cycles a bit, where three lanes run the case clean, and none
+at 5 and 6. With one call active (``eq_single``), whose samples come early in
+the frame, the records differ from the model from 25 MHz (a 20 ns half period,
+a frame of about 900 cycles) and slots are dropped from 38.5 MHz (13 ns, about
+580 cycles), against a core frame of 252 cycles at two lanes (run
+``mutants_pcm_probe``). At 2.048 MHz slots are 342 cycles apart and none of
+this can happen.
 
 SPI register port
 -----------------
@@ -343,7 +386,8 @@ nor activation sets. The memory holds no defined value at power-up, so the
 host must write words 0 and 1 of a call through the window before its first
 enable. A call disabled by a write is left out of the
 next frame's job list. A call disabled and enabled again before a frame start
-is activated again.
+is activated again. A call enabled and disabled again before the end of the
+current frame is not activated, and its state is left as it was.
 
 Call-state window
 ~~~~~~~~~~~~~~~~~
@@ -357,6 +401,8 @@ The window reaches word ``word`` of call ``call`` in the call state.
    activations, or at once if the core is idle. ``CS_BUSY`` then clears and
    ``CS_DONE`` sets.
 4. For a read, read ``CS_DATA_LO`` and ``CS_DATA_HI`` once ``CS_DONE`` is set.
+   After a write access, they hold no defined value until the next read access
+   is done.
 
 A write changes only the host fields of words 0 and 1, and takes effect from
 the next frame start. A write to another word changes nothing. A read returns
@@ -376,7 +422,7 @@ samples it.
 A record is six bytes, sent on six consecutive ``host_clk`` cycles with
 ``host_valid`` high and ``host_sync`` high on the first byte. ``host_valid`` is
 low for at least one ``host_clk`` cycle between records, and ``host_data``
-holds its last byte then.
+holds its last byte then, until a soft reset sets it to 0.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +442,8 @@ holds its last byte then.
 Records leave in the order in which their symbols finish, which is call order
 within a frame. The FIFO holds four records. A record that finds it full is
 dropped and sets ``HOST_OVERFLOW``. A soft reset drops the record in progress
-(``host_valid`` falls on its next enable cycle) and empties the FIFO; the next
+and empties the FIFO: on its next enable cycle (one ``clk`` cycle after
+``host_clk`` rises) ``host_valid`` falls and ``host_data`` goes to 0. The next
 record starts with ``host_sync``.
 
 Where requests meet
@@ -427,6 +474,9 @@ Where requests meet
        frame ``F`` has read ``rx``
    * - Delay-line writes against eq jobs
      - T/2 samples are written only in the frame tail, after the last round
+   * - A write of 1 to a ``STATUS`` bit in the cycle in which ``OVERRUN``,
+       ``HOST_OVERFLOW`` or ``CS_DONE`` is set
+     - the event wins: the bit stays set
    * - Frame sync while the core is busy
      - the frame is skipped and ``OVERRUN`` set; the samples are still written
    * - ``CTRL.SOFT_RESET`` write

@@ -143,24 +143,30 @@ call (the worst frame):
    * - 2
      - 128
      - 9,216
-     - about 600
-     - about 9,800
+     - 612
+     - 9,828
      - 10,937
    * - 3
      - 86
      - 6,192
-     - about 600
-     - about 6,800
+     - 612
+     - 6,804
      - 7,200
    * - 4
      - 64
      - 4,608
-     - about 600
-     - about 5,200
+     - 612
+     - 5,220
      - 5,400
 
 The limit is the frame of 10,937 cycles at two lanes and 21,600 lane-cycles
-divided by the lane count otherwise.
+divided by the lane count otherwise. It covers the frame's processing, the
+frame time above (``72 * rounds + 8 * calls + 100`` cycles). Activations and a window access at the frame's end add 9
+cycles each and 4 cycles (*Laoag-DP interface*, Frame timing): with all 64
+calls activated again at its end, the worst frame takes 10,404 cycles at two
+lanes, 7,380 at three and 5,796 at four, and a window access there as well
+adds 5 (its 4 and one for the two together), so it still ends within 10,937
+cycles at every lane count.
 
 Tap-bank pipeline
 -----------------
@@ -215,9 +221,11 @@ transmit sample and ``rx``) only after that call's echo finishing in the
 running frame, or at once if the call has no jobs in it. This keeps the far
 job's ring and the finishing's ``rx`` those of the frame being processed,
 whatever the lane count and the position of the call's jobs. A sample pair
-held for 96 cycles is written anyway, so the PCM port's queue never stalls;
-only a frame whose samples overtake their call by more than that (a PCM clock
-far above 2.048 MHz at two lanes) would be processed with the newer samples.
+held for 96 cycles is written anyway, so no pair stalls the PCM port's queue
+for longer; only a frame whose samples overtake their call by more than that
+(a PCM clock far above 2.048 MHz at two lanes) would be processed with the
+newer samples. *Laoag-DP interface*, Frame timing, gives the PCM clocks at
+which the queue keeps up.
 
 The equalizer delay line holds 32 complex T/2 samples a call, two a word, in
 16 words at address ``16 * c + (m mod 32) / 2``. Sample ``m`` (counted from 0
@@ -753,9 +761,11 @@ simulation shows (*Laoag-DP scan*, Four-state simulation).
      - nothing is accepted; outputs low
    * - soft reset (``CTRL.SOFT_RESET``)
      - the core logic behind the crossings, for 256 ``clk`` cycles (2.9 us)
-     - PCM slots are dropped until the first frame sync after release; the
-       host port drops ``host_valid`` on its next enable cycle and starts the
-       next record with ``host_sync``; SPI accesses are answered as refused
+     - PCM slots are dropped until the first frame sync after release, which
+       starts no core frame and is not counted in ``STATUS``; the host port
+       drops ``host_valid`` and sets ``host_data`` to 0 on its next enable
+       cycle and starts the next record with ``host_sync``; SPI accesses are
+       answered as refused
    * - ``spi_cs_n`` high
      - the SPI bit counter and frame state
      - no access in progress
