@@ -386,8 +386,8 @@ nor activation sets. The memory holds no defined value at power-up, so the
 host must write words 0 and 1 of a call through the window before its first
 enable. A call disabled by a write is left out of the
 next frame's job list. A call disabled and enabled again before a frame start
-is activated again. A call enabled and disabled again before the end of the
-current frame is not activated, and its state is left as it was.
+is activated again. A call enabled and disabled again before the current
+frame's tail ends is not activated, and its state is left as it was.
 
 Call-state window
 ~~~~~~~~~~~~~~~~~
