@@ -6,7 +6,7 @@
 # one below it joins the diode to the gate: the kit's deck counts a diode that only a metal above
 # joins, which the charge collected on the lower layers does not reach during manufacture.
 # The deck evaluates nets on one thread whatever its thread count: on this chip it took
-# 3 h 51 min and at most 7.9 GB (run antenna_strict_skew), so make signoff leaves it out.
+# 3 h 26 min and at most 8.3 GB (run antenna_strict_close), so make signoff leaves it out.
 ANTENNA_DIR   = $(BUILD)/antenna_strict
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_CHECK = python3 $(PROJECT_DIR)/scripts/antenna_summary.py

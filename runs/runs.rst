@@ -397,3 +397,12 @@ later runs are held to it within 2%.
      - none
      - not routed
      - none
+   * - ``antenna_strict_close``, the kit's antenna deck, strict on diodes, on
+       the GDS of ``signoff_close`` (release 1.2)
+     - antenna check of the sealed GDS: no marker in 31 rules (3 h 26 min)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - no antenna marker
+     - as ``signoff_close``
