@@ -947,22 +947,47 @@ module call_seq #(
   end
 
   // A call's new samples wait until its echo finishing has read rx and its far job the ring, but
-  // never longer than SAMPLE_WAIT cycles, so the PCM port still hands over every slot of a frame
-  // that meets a busy core and can report it as skipped.
-  logic [6:0] sample_wait;
+  // never more than SAMPLE_WAIT cycles beyond those of a frame that started on time, so the PCM
+  // port still hands over every slot of a frame that meets a busy core. A frame held behind idle
+  // work starts late by the cycles it was held, and its bound grows by as many. Pairs that come
+  // while it is held belong to the next PCM frame and wait.
+  logic [10:0] sample_wait;
+  logic [10:0] wait_limit;
+  logic        wait_over;
+  logic        sample_hold;
 
+  assign sample_hold = start_pending || (frame_valid && engine_phase);
+
+  // bound of the running frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_wait <= 7'd0;
-    end else if (!smp_valid || smp_ready) begin
-      sample_wait <= 7'd0;
-    end else if (sample_wait != SAMPLE_WAIT) begin
-      sample_wait <= sample_wait + 7'd1;
+      wait_limit <= 11'(SAMPLE_WAIT);
+    end else if (frame_valid && (phase == IDLE || phase == CLOSE) && !start_pending) begin
+      wait_limit <= 11'(SAMPLE_WAIT);
+    end else if (start_pending && wait_limit != 11'h7FF) begin
+      wait_limit <= wait_limit + 11'd1;
     end
   end
 
-  assign pcm_allowed = (phase == IDLE) || (phase == TAIL) || (phase == CLOSE) || !frame_calls[smp_call]
-                    || ({1'b0, smp_call} < finish_pointer) || (sample_wait == SAMPLE_WAIT);
+  // The compare is registered to keep it off the sample handshake.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_wait <= 11'd0;
+      wait_over <= 1'b0;
+    end else if (!smp_valid || smp_ready) begin
+      sample_wait <= 11'd0;
+      wait_over <= 1'b0;
+    end else begin
+      if (sample_wait != 11'h7FF) begin
+        sample_wait <= sample_wait + 11'd1;
+      end
+      wait_over <= ({1'b0, sample_wait} + 12'd1 >= {1'b0, wait_limit});
+    end
+  end
+
+  assign pcm_allowed = !sample_hold
+                    && ((phase == IDLE) || (phase == TAIL) || (phase == CLOSE) || !frame_calls[smp_call]
+                        || ({1'b0, smp_call} < finish_pointer) || wait_over);
   assign smp_ready = smp_valid && pcm_slot && pcm_allowed;
 
   always_comb begin
