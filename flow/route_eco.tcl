@@ -1,8 +1,9 @@
 # ROUTING ECO
 # Reroutes the nets listed in flow/route_eco.tsv on the routed database. Each net loses its
-# wires, a routing obstruction keeps the router off the place of the fault while it routes the
-# net again, and the obstruction goes once the net is routed. The stage fails when a listed net
-# is missing or left unrouted, or when the router leaves a violation or an antenna fault.
+# wires and is routed again. A net listed with a layer also gets a routing obstruction there,
+# which keeps the router off the place of the fault and goes once the net is routed. The stage
+# fails when a listed net is missing or left unrouted, or when the router leaves a violation or
+# an antenna fault.
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -20,17 +21,21 @@ foreach line [split [read $channel] "\n"] {
   if {$net eq "NULL"} {
     error "route_eco: no net $name"
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend nets $name
+  if {$layer_name eq "-"} {
+    puts "ECO net $name: no keep-out"
+    continue
+  }
   set layer [$tech findLayer $layer_name]
   if {$layer eq "NULL"} {
     error "route_eco: no layer $layer_name"
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   lappend obstructions [odb::dbObstruction_create $block $layer \
     [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
     [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
-  lappend nets $name
   puts "ECO net $name: keep-out on $layer_name ($x0 $y0) ($x1 $y1)"
 }
 close $channel
