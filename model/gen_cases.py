@@ -245,6 +245,14 @@ def slot_codes(stimulus, frame, law_of):
     return slots
 
 
+def enabled_again(number, events):
+    register = model.REG_CALL_EN_HI if number >= 32 else model.REG_CALL_EN_LO
+    for address, data in events:
+        if address == register:
+            return bool((data >> (number % 32)) & 1)
+    return False
+
+
 def run_case(case):
     rng = random.Random(case.seed)
     stimulus = {call: line_codes(rng, line, case.frames) for call, line in case.lines.items()}
@@ -261,15 +269,18 @@ def run_case(case):
     finishes = {}
     for frame in range(case.frames):
         events = [(address, data) for when, address, data in case.events if when == frame]
-        for address, data in events:
+        for index, (address, data) in enumerate(events):
             if address in (model.REG_CALL_EN_LO, model.REG_CALL_EN_HI):
                 dropped = [n for n in range(64) if chip.calls[n].active
                            and not (data >> (n % 32)) & 1
                            and (address == model.REG_CALL_EN_HI) == (n >= 32)]
                 for number in dropped:
                     # Whether activation resets the equalizer phase is left open, so a
-                    # call is only ever dropped with no half due.
-                    if chip.calls[number].phase != model.PHASE_IDLE:
+                    # call is only ever dropped with no half due. The late_frame case needs
+                    # one exception: a call enabled again by a later write of the same frame,
+                    # which the model activates with its phase idle.
+                    if (chip.calls[number].phase != model.PHASE_IDLE
+                            and not enabled_again(number, events[index + 1:])):
                         raise RuntimeError(f"{case.name}: call {number} dropped in frame "
                                            f"{frame} with an equalizer half due")
             before = chip.law
@@ -759,7 +770,46 @@ def roll():
     return case
 
 
-CASES = (workload, eq_single, eq_neighbours, bulk480, window, reuse, lanes_any, roll)
+def late_frame():
+    # Calls 0 and 1 carry lines and every other call idle codes. Calls 32 to 63 are enabled in
+    # frames 21 and 27 and dropped again after one frame; all 64 calls are disabled and enabled
+    # again in frame 29, and calls 2 to 63 dropped in frame 30. The bench sets this case's
+    # timing itself, so the core frames 21, 27 and 29 start late behind the activations.
+    rng = random.Random(909)
+    case = Case("late_frame", frames=48, seed=9, half_ps=0)
+    for call in (0, 1):
+        case.lines[call] = Line(transmit_dbm0=-10, far_end_dbm0=-13,
+                                near_echo=near_echo(rng, 12, 10), far_delay=7 + call,
+                                far_gain=0.08, far_taps=far_taps(rng), far_offset_hz=0.5)
+        case.window_write(case.config, call, 0, word0(bulk_delay=4 + call, near_shift=4,
+                                                      far_shift=3, loop_k1=6, loop_k2=10,
+                                                      eq_shift=1, np_shift=3, slicer_shift=10,
+                                                      slicer_levels=3))
+        case.window_write(case.config, call, 1, word1(tstep_frac=0))
+
+    # The idle calls share one word 0 and one word 1.
+    for word, value in ((0, word0(bulk_delay=129, near_shift=11, far_shift=12, loop_k1=7,
+                                  loop_k2=11, eq_shift=13, slicer_shift=9, slicer_levels=3)),
+                        (1, word1(carrier_inc=0x2000, tstep_frac=0))):
+        case.config.append((model.REG_CS_DATA_LO, value & 0xFFFFFFFF))
+        if word == 0:
+            case.config.append((model.REG_CS_DATA_HI, value >> 32))
+        for call in range(2, 64):
+            case.config.append((model.REG_CS_CTRL, model.cs_ctrl(call, word, True)))
+    case.config += enable_words([0, 1])
+
+    every = 0xFFFFFFFF
+    case.events += [(21, model.REG_CALL_EN_HI, every), (22, model.REG_CALL_EN_HI, 0),
+                    (27, model.REG_CALL_EN_HI, every),
+                    (29, model.REG_CALL_EN_LO, 0), (29, model.REG_CALL_EN_HI, 0),
+                    (29, model.REG_CALL_EN_LO, every), (29, model.REG_CALL_EN_HI, every),
+                    (30, model.REG_CALL_EN_HI, 0), (30, model.REG_CALL_EN_LO, 3)]
+    case.checks += [(22, 1, 2), (22, 0, 2), (28, 1, 2), (28, 0, 2), (30, 1, 2), (32, 0, 2),
+                    (47, 1, 2)]
+    return case
+
+
+CASES = (workload, eq_single, eq_neighbours, bulk480, window, reuse, lanes_any, roll, late_frame)
 
 
 def main():

@@ -563,6 +563,7 @@ module laoag_dp_tb;
   int           idle_last_call;
   realtime      idle_last_time;
   int           idle_records = 0;         // idle mode: records taken
+  realtime      call0_record_times [0:63]; // case mode: when call 0's record of a core frame came
 
   function automatic void check_idle_record(input logic [47:0] record, input realtime moment);
     int call;
@@ -610,6 +611,9 @@ module laoag_dp_tb;
                              record_index, moment, record_words[record_index], record));
             end
             record_index++;
+            if (record[45:40] == 6'd0 && u_pcm.frames_started >= 2 && u_pcm.frames_started <= 65) begin
+              call0_record_times[u_pcm.frames_started - 2] = moment;
+            end
           end
           RECORDS_IDLE: check_idle_record(record, moment);
           RECORDS_LATE: late_record(record, moment);
@@ -2265,15 +2269,15 @@ module laoag_dp_tb;
     end
   endtask
 
-  // PCM frame LATE_SHORT runs at its own rate. Each change is made at the falling edge before
+  // PCM frame `index` runs at its own rate. Each change is made at the falling edge before
   // a frame sync is sampled. The rising edge after it is already scheduled at the old rate, and
   // every half period after that sync follows the new one.
-  task automatic late_clock(input realtime short_half_period);
-    wait (u_pcm.frames_started > LATE_SHORT - 1);
+  task automatic late_clock(input int index, input realtime short_half_period);
+    wait (u_pcm.frames_started > index - 1);
     @(posedge u_pcm.pcm_fs);
     @(negedge u_pcm.pcm_clk);
     u_pcm.half_period = short_half_period;
-    wait (u_pcm.frames_started > LATE_SHORT);
+    wait (u_pcm.frames_started > index);
     @(posedge u_pcm.pcm_fs);
     @(negedge u_pcm.pcm_clk);
     u_pcm.half_period = PCM_HALF_PERIOD;
@@ -2377,7 +2381,7 @@ module laoag_dp_tb;
     end
     shorten_frame(LATE_SHORT, LATE_SYNC_BITS);
     fork
-      late_clock(short_half_period);
+      late_clock(LATE_SHORT, short_half_period);
     join_none
 
     // Core frame of call 0 alone
@@ -2467,6 +2471,346 @@ module laoag_dp_tb;
     record_mode = RECORDS_NONE;
   endtask
 
+  // LATE FRAMES
+  // The late_frame case runs calls 0 and 1 on line signals. Core frames LATE_FIRST and
+  // LATE_SECOND start late behind 32 activations made while the core is idle, and core frame
+  // LATE_HELD behind the 64 activations that end the frame before it. PCM frames are 40 bits
+  // long, except the full ones around the late frames and the cut frame LATE_HELD.
+  localparam int  LATE_FIRST = 21;
+  localparam int  LATE_SECOND = 27;
+  localparam int  LATE_HELD = 29;
+  localparam real IDLE_ACTIVATIONS = 288.0;     // 32 activations of 9 cycles
+  localparam real HELD_ACTIVATIONS = 576.0;
+  localparam real HELD_SYNC_MARGIN = 4.5;       // cycles from the end of the tail to the held frame sync
+  localparam real LATE_EVENT_CYCLE = 1600.0;
+  localparam real HELD_READ_CYCLE = 700.0;      // past the end of the activations at any lane count
+  localparam real LENGTH_READ_CYCLE = 5000.0;   // past the end of core frame LATE_SECOND
+  localparam real FULL_CHECK_CYCLE = 6000.0;    // past the end of a late frame of 34 calls
+  localparam real HELD_CHECK_CYCLE = 8600.0;    // past the end of the held frame
+  localparam real SHORT_CHECK_CYCLE = 700.0;    // in a 40-bit frame
+
+  real left_first;                              // work left when the frame sync reaches the core
+  real left_second;
+  real held_distance;                           // from the frame sync that starts PCM frame LATE_HELD
+  int  tail_cycles;                             // core frame LATE_SECOND, the same job list as the next
+
+  // One process sets the length of every PCM frame at its frame sync. The length of PCM frame
+  // LATE_HELD is set during the frame before.
+  int late_bits [0:63];
+
+  task automatic late_framing();
+    int plan;
+    plan = pcm_plan;
+    for (int frame = 1; frame < 64; frame++) begin
+      wait (u_pcm.frames_started > frame || pcm_plan != plan);
+      if (pcm_plan != plan) begin
+        break;
+      end
+      u_pcm.short_bits = late_bits[frame];
+    end
+  endtask
+
+  function automatic bit late_full(input int frame);
+    return frame == LATE_FIRST || frame == LATE_FIRST + 1 || frame == LATE_SECOND
+        || frame == LATE_SECOND + 1 || frame == LATE_HELD + 1;
+  endfunction
+
+  // PCM frame LATE_HELD follows a full frame.
+  function automatic realtime late_next_sync(input int frame);
+    if (frame == LATE_HELD) begin
+      return late_next_sync(frame - 1) + held_distance * clk_period;
+    end
+    return u_pcm.frame_starts[frame] + (late_full(frame) ? 256 : LEAD_BITS) * 2.0 * PCM_HALF_PERIOD;
+  endfunction
+
+  // Work left at the frame sync, by LANES. A sequencer that writes the samples while a frame
+  // waits lets call 1's next sample in from about 72 cycles at two lanes and 143 at three, and
+  // call 0's from about 205 at two. Neither is reached at four lanes within the 270 cycles that
+  // a placement allows.
+  task automatic late_placements();
+    case (lanes)
+      2: begin left_first = 80.0; left_second = 250.0; end
+      3: begin left_first = 160.0; left_second = 270.0; end
+      default: begin left_first = 150.0; left_second = 270.0; end
+    endcase
+    if ($value$plusargs("late_left_first=%f", left_first)) begin
+      $display("late_frame: first placement set to %0.1f cycles", left_first);
+    end
+    if ($value$plusargs("late_left_second=%f", left_second)) begin
+      $display("late_frame: second placement set to %0.1f cycles", left_second);
+    end
+    if (left_first < 1.0 || left_first > 270.0 || left_second < 1.0 || left_second > 270.0) begin
+      fail($sformatf("late_frame: work left of %0.1f and %0.1f cycles, 1 to 270 allowed", left_first, left_second));
+    end
+  endtask
+
+  // The case must have the events that the frame plan expects.
+  function automatic bit late_case_fits();
+    int count [0:63];
+    for (int frame = 0; frame < 64; frame++) begin
+      count[frame] = 0;
+    end
+    for (int index = 0; index < event_count; index++) begin
+      count[event_words[index][55:40] % 64]++;
+    end
+    if (case_frames <= LATE_HELD + 3 || case_frames > 60 || count[LATE_FIRST] != 1 || count[LATE_SECOND] != 1
+        || count[LATE_HELD] != 4) begin
+      fail($sformatf("case late_frame: %0d frames, %0d, %0d and %0d events in frames %0d, %0d and %0d",
+                     case_frames, count[LATE_FIRST], count[LATE_SECOND], count[LATE_HELD], LATE_FIRST,
+                     LATE_SECOND, LATE_HELD));
+      return 1'b0;
+    end
+    for (int index = 0; index < check_count; index++) begin
+      if (check_words[index][95:80] == LATE_FIRST || check_words[index][95:80] == LATE_SECOND
+          || check_words[index][95:80] == LATE_HELD) begin
+        fail($sformatf("case late_frame: check %0d in frame %0d, which has no room for it", index,
+                       check_words[index][95:80]));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // An SPI write whose 40th edge lands at `target`
+  task automatic late_write(input int index, input realtime target, input realtime sync_time, input string what);
+    logic [31:0] value;
+    int done;
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = target;
+    spi_frame(1'b0, event_words[index][38:32], event_words[index][31:0], WRITE_EDGES, 40, '0, '0, what, value, done);
+    u_spi.hold_until = 0.0;
+    if (target > 0.0 && u_spi.edge_times[40] > target + clk_period) begin
+      fail($sformatf("%s: issued %0.1f cycles late", what, (u_spi.edge_times[40] - target) / clk_period));
+    end
+    if (u_spi.edge_times[40] > sync_time - 16.0 * clk_period) begin
+      fail($sformatf("%s: issued %0.1f cycles before the frame sync that ends its frame", what,
+                     (sync_time - u_spi.edge_times[40]) / clk_period));
+    end
+  endtask
+
+  task automatic late_events(input int frame, input realtime target);
+    realtime sync_time;
+    sync_time = late_next_sync(frame);
+    while (next_event < event_count && event_words[next_event][55:40] == frame) begin
+      late_write(next_event, target, sync_time, $sformatf("late_frame event %0d", next_event));
+      target = 0.0;
+      next_event++;
+    end
+  endtask
+
+  // A check is performed at once, which shows that the core frame before it has ended.
+  task automatic late_checks(input int frame, input realtime target);
+    realtime sync_time;
+    logic [31:0] status;
+    logic [63:0] value;
+    logic [31:0] control;
+    int done;
+    sync_time = late_next_sync(frame);
+    while (next_check < check_count && check_words[next_check][95:80] == frame) begin
+      control = {23'b0, check_words[next_check][66:64], check_words[next_check][77:72]};
+      u_spi.hold_release = 1'b1;
+      u_spi.hold_until = target;
+      spi_frame(1'b0, ADDR_CS_CTRL, control, WRITE_EDGES, 40, '0, '0, "late_frame check", status, done);
+      u_spi.hold_until = 0.0;
+      if (u_spi.edge_times[40] > sync_time - 16.0 * clk_period) begin
+        fail($sformatf("late_frame check %0d issued %0.1f cycles before the frame sync that ends frame %0d",
+                       next_check, (sync_time - u_spi.edge_times[40]) / clk_period, frame));
+      end
+      read_register(ADDR_STATUS, status);
+      if (status[CS_BUSY] || !status[CS_DONE]) begin
+        fail($sformatf("late_frame check %0d of frame %0d waited for a core frame, STATUS %08h", next_check,
+                       frame, status));
+        wait_window_done("late_frame check");
+      end
+      cs_done = 1'b1;
+      read_register(ADDR_CS_DATA_LO, value[31:0]);
+      read_register(ADDR_CS_DATA_HI, value[63:32]);
+      if (value != check_words[next_check][63:0]) begin
+        fail($sformatf("check %0d, frame %0d, call %0d, word %0d: expected %016h, got %016h",
+                       next_check, frame, check_words[next_check][79:72], check_words[next_check][71:64],
+                       check_words[next_check][63:0], value));
+      end
+      target = 0.0;
+      next_check++;
+    end
+  endtask
+
+  // Core frame `frame` starts late by the work left. Call 0's record of that frame comes that much
+  // later after its frame sync than the record of two frames before, rounded to host_clk.
+  task automatic late_start_check(input int frame, input real planned);
+    real late;
+    if (call0_record_times[frame] <= u_pcm.frame_starts[frame + 1]
+        || call0_record_times[frame - 2] <= u_pcm.frame_starts[frame - 1]) begin
+      fail($sformatf("late_frame: no record of call 0 in core frame %0d or %0d to time the late start",
+                     frame - 2, frame));
+      return;
+    end
+    late = ((call0_record_times[frame] - u_pcm.frame_starts[frame + 1])
+            - (call0_record_times[frame - 2] - u_pcm.frame_starts[frame - 1])) / clk_period;
+    $display("%t late_frame: core frame %0d started %0.1f cycles late, %0.1f cycles of work planned",
+             $realtime, frame, late, planned);
+    if (late < planned - 8.0 || late > planned + 8.0) begin
+      fail($sformatf("late_frame: core frame %0d started %0.1f cycles late, %0.1f planned", frame, late, planned));
+    end
+  endtask
+
+  // CALL_EN_HI write in the last bits of a full frame, timed so that the activations are still
+  // running when the frame sync reaches the core. From the 40th edge both the write and the frame
+  // sync take about 5 cycles to the core.
+  task automatic late_idle_activations(input int frame, input real left);
+    realtime sync_time;
+    sync_time = late_next_sync(frame);
+    wait_until(sync_time - (IDLE_ACTIVATIONS - left) * clk_period - 6000.0);
+    late_write(next_event, sync_time - (IDLE_ACTIVATIONS - left) * clk_period, sync_time,
+               $sformatf("late_frame CALL_EN_HI of frame %0d", frame));
+    next_event++;
+  endtask
+
+  // PCM frame LATE_HELD ends so that its frame sync reaches the core a few cycles into step 4 of
+  // core frame LATE_HELD - 1, whose length before step 4 is that of core frame LATE_SECOND.
+  task automatic late_cut_plan();
+    logic [31:0] value;
+    int bits;
+    realtime half;
+    read_register(ADDR_LAST_FRAME_CYCLES, value);
+    tail_cycles = value[15:0];
+    held_distance = tail_cycles + HELD_SYNC_MARGIN;
+    bits = $rtoi($ceil(held_distance * clk_period / (2.0 * PCM_HALF_PERIOD)));
+    half = held_distance * clk_period / (2.0 * bits);
+    if (u_pcm.frames_started > LATE_HELD) begin
+      fail("late_frame: PCM frame of the held frame sync planned after it started");
+    end
+    late_bits[LATE_HELD] = bits;
+    fork
+      late_clock(LATE_HELD, half);
+    join_none
+    $display("%t late_frame: core frame %0d of %0d cycles, PCM frame %0d of %0d bits at a half period of %0.3f ns",
+             $realtime, LATE_SECOND, tail_cycles, LATE_HELD, bits, half);
+  endtask
+
+  // The held frame runs from the end of the activations. Its LAST_FRAME_CYCLES gives the
+  // length of core frame LATE_HELD - 1, activations included.
+  task automatic late_held_check(input realtime start);
+    logic [31:0] value;
+    real distance;
+    int done;
+    distance = (start - u_pcm.frame_starts[LATE_HELD]) / clk_period;
+    if (distance - held_distance > 0.01 || held_distance - distance > 0.01) begin
+      fail($sformatf("late_frame: held frame sync %0.2f cycles after the last, %0.2f planned", distance,
+                     held_distance));
+    end
+    u_spi.hold_release = 1'b1;
+    u_spi.hold_until = start + HELD_READ_CYCLE * clk_period;
+    spi_frame(1'b1, ADDR_LAST_FRAME_CYCLES, '0, READ_EDGES, 8, '0, '0, "late_frame LAST_FRAME_CYCLES", value, done);
+    u_spi.hold_until = 0.0;
+    $display("%t late_frame: core frame %0d of %0d cycles with 64 activations, frame sync %0.1f cycles in, %0.1f cycles of work left",
+             $realtime, LATE_HELD - 1, value[15:0], distance, value[15:0] - distance);
+    if (value[15:0] != tail_cycles + HELD_ACTIVATIONS) begin
+      fail($sformatf("late_frame: core frame %0d of %0d cycles, %0d expected from %0d cycles and 64 activations",
+                     LATE_HELD - 1, value[15:0], tail_cycles + $rtoi(HELD_ACTIVATIONS), tail_cycles));
+    end
+  endtask
+
+  task automatic late_frame_work(input int frame);
+    realtime start;
+
+    // The writes of PCM frame LATE_HELD start in the frame before.
+    if (frame == LATE_HELD) begin
+      start = late_next_sync(frame - 1);
+      wait_until(start + CLOSE_WRITE_CYCLE * clk_period - 6000.0);
+      late_events(frame, start + CLOSE_WRITE_CYCLE * clk_period);
+      return;
+    end
+    wait (u_pcm.frames_started > frame);
+    start = u_pcm.frame_starts[frame];
+
+    // Frames that end in a late frame sync
+    if (frame == LATE_FIRST || frame == LATE_SECOND) begin
+      late_idle_activations(frame, frame == LATE_FIRST ? left_first : left_second);
+      return;
+    end
+
+    // Frames that a late frame runs in
+    if (frame == LATE_HELD + 1) begin
+      late_held_check(start);
+    end
+    if (frame == LATE_SECOND + 1) begin
+      wait_until(start + LENGTH_READ_CYCLE * clk_period);
+      late_cut_plan();
+    end
+    if (next_event < event_count && event_words[next_event][55:40] == frame) begin
+      late_events(frame, start + LATE_EVENT_CYCLE * clk_period);
+    end
+    if (late_full(frame)) begin
+      check_register(ADDR_STATUS, expected_register(ADDR_STATUS, frame, 1'b0), '1,
+                     $sformatf("late_frame STATUS in PCM frame %0d", frame));
+    end
+
+    // Checks
+    if (next_check < check_count && check_words[next_check][95:80] == frame) begin
+      if (frame == LATE_HELD + 1) begin
+        late_checks(frame, start + HELD_CHECK_CYCLE * clk_period);
+      end else if (late_full(frame)) begin
+        late_checks(frame, start + FULL_CHECK_CYCLE * clk_period);
+      end else begin
+        late_checks(frame, start + SHORT_CHECK_CYCLE * clk_period);
+      end
+    end
+    if (frame == LATE_FIRST + 1 || frame == LATE_SECOND + 1) begin
+      late_start_check(frame - 1, frame == LATE_FIRST + 1 ? left_first : left_second);
+    end
+  endtask
+
+  task automatic test_late_frame();
+    hook = HOOK_NONE;
+    if (!load_case("late_frame") || !late_case_fits()) begin
+      return;
+    end
+    watchdog_ns = 8.0e6;
+    chip_reset(PCM_HALF_PERIOD);
+    check_id();
+    late_placements();
+    configure_case();
+    write_register(ADDR_IRQ_EN, 32'h0000_0003);
+    irq_what = "late_frame";
+    irq_seen = 1'b0;
+    irq_quiet = 1'b1;
+    for (int index = 0; index < case_frames * 32; index++) begin
+      u_pcm.slot_words[index] = pcm_words[index];
+    end
+    u_pcm.data_frames = case_frames;
+    for (int frame = 0; frame < 64; frame++) begin
+      call0_record_times[frame] = 0.0;
+    end
+    next_event = 0;
+    next_check = 0;
+    record_index = 0;
+    record_failures = 0;
+    record_mode = RECORDS_CASE;
+
+    // 40-bit frames but for the full ones and the cut one
+    for (int frame = 0; frame < 64; frame++) begin
+      late_bits[frame] = late_full(frame) ? 0 : LEAD_BITS;
+    end
+    pcm_plan++;
+    u_pcm.start(case_frames + 4);
+    u_pcm.short_bits = late_bits[0];
+    fork
+      late_framing();
+    join_none
+
+    for (int frame = 0; frame < case_frames; frame++) begin
+      late_frame_work(frame);
+    end
+    if (next_event < event_count || next_check < check_count) begin
+      fail($sformatf("late_frame: %0d of %0d events and %0d of %0d checks made", next_event, event_count,
+                     next_check, check_count));
+    end
+    finish_case();
+    irq_quiet = 1'b0;
+    $display("%t case late_frame: %0d records, %0d mismatches", $realtime, record_index, record_failures);
+  endtask
+
   // PLAIN CASES
   function automatic realtime case_time();
     return 2.0 * (case_frames + 8) * 512.0 * case_half_period + config_count * 12000.0 + 2.0e6;
@@ -2533,6 +2877,7 @@ module laoag_dp_tb;
       "spi_read": test_spi_read();
       "close_sync": test_close_sync();
       "late_start": test_late_start();
+      "late_frame": test_late_frame();
       "eq_single": test_eq_cases();
       "eq_neighbours", "bulk480", "reuse", "lanes_any", "roll": test_case(test_name);
       default: fail($sformatf("unknown test '%s'", test_name));
