@@ -434,7 +434,8 @@ Stages
        placement, no port buffers (the pads drive the ports)
    * - Detailed route
      - decap cells in every second row gap beforehand (``flow/decap.tcl``),
-       fill cells without decap after it
+       fill cells without decap after it, then the nets of
+       ``flow/route_eco.tsv`` routed again on the routed database
 
 Limits
 ------

@@ -419,12 +419,6 @@ Known limits
   four lanes only three pairs in a round); the four-slot PCM queue then drops
   slots and the frame is lost without a status bit. At 2.048 MHz this cannot
   arise.
-- A frame sync that meets the activations or the window access at a frame
-  end waits for that work, and its frame starts late. With enough work left
-  the calls of slot 0 then take their next received sample before the late
-  frame's finishing: at two lanes from 207 cycles of work left for call 0 and
-  66.5 for call 1 (run ``late_start_probe``, *Laoag-DP interface*, Frame
-  timing). Keep activations and window accesses clear of the frame sync.
 - The phase-roll loop's gains must suit the far echo level. The host sets
   ``loop_k1/loop_k2`` to 6/15 for a far echo 6 to 12 dB below the transmit
   signal and 3/12 for one 24 dB below, with or without a far-end signal

@@ -157,43 +157,29 @@ captured a bit (43 cycles) before the sync, and it is always written by then
 when the core is idle or in step 4 (by the sequencer's logic). So every sync that finds the core idle or
 in step 4 reaches it 4 to 6 cycles after its edge (4.0 to 5.0 in simulation,
 run ``pcm_probe``). While the core runs its rounds, it may hold that pair for
-its call's finishing, up to 96 cycles for each call, and for a port cycle that
-no lane owns; a sync then reaches the core later, under 300 cycles after its
-edge by the port's logic, and finds it busy.
+its call's finishing, up to 96 cycles for each call in a frame that started on
+time, and for a port cycle that no lane owns; a sync then reaches the core
+later, under 300 cycles after its edge by the port's logic, and finds it busy.
+In a frame that started late (below) the hold of each pair grows by the late
+start.
 
 A frame sync that reaches the core while it is busy skips that frame and sets
-``STATUS.OVERRUN``. One that reaches it while it performs an activation or
-window access between frames waits for that work and is not an overrun, up to
-the last cycle of that work. Only one frame sync waits: a second one that
-reaches the core before the waiting frame has started skips its frame and sets
-``OVERRUN``. The waiting frame starts late by
-the work that was left. New samples are written at once while it waits, and
-held for at most 96 cycles once it runs (below). When enough work is left, the
-calls of slot 0 therefore take their next received sample before the late
-frame's echo finishing has read ``rx``, so that frame's own sample of the
-call is lost and the next one is used twice. The probe of a late frame start
-(*Top-level testbench*, Late frame start probe; run ``late_start_probe``)
-finds the edge at these amounts of work left when the frame sync reaches the
-core, in ``clk`` cycles, with activations of 9 cycles in parentheses:
+``STATUS.OVERRUN``. One that reaches it while it performs activations or a
+window access between frames, at a frame end or at once while idle, waits for
+that work and is not an overrun, up to the last cycle of that work. Only one
+frame sync waits: a second one that reaches the core before the waiting frame
+has started skips its frame and sets ``OVERRUN``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - ``LANES``
-     - Call 0
-     - Call 1
-   * - 2
-     - 207 (23.0)
-     - 66.5 (7.4)
-   * - 4
-     - 279 (31.0)
-     - 297.5 (33.1)
-
-The probe judges calls 0 and 1 alone. The samples of other calls come at least
-one slot (342 cycles) later, but so does their finishing, and their edges were
-not measured. A frame sync meets that work only when a core frame, step 4
-included, runs past the next frame sync, which the first sentence of this
-section rules out.
+The waiting frame starts late by the work that was left, 581 cycles after 64
+activations and a window access at one frame end. It processes the same samples
+and gives the same records as a frame that started on time. The pairs of the
+next PCM frame that arrive while it waits are held, and once it runs, a call's
+pair is held for the call's finishing up to 96 cycles more than the late start.
+The pairs that wait stay in the port's queue of four slots. At 2.048 MHz a slot
+comes every 342 cycles, and after the 581 cycles of one frame end at most two
+slots are queued (by the cycle counts), so no slot is lost. The bench's
+``late_frame`` run checks calls 0 and 1 across such frames at two, three and
+four lanes (*Top-level testbench*, Late frames).
 
 A bench may run
 ``pcm_clk`` faster than 2.048 MHz on three conditions, which suffice at every
@@ -205,8 +191,9 @@ last two, with a margin of 64 cycles on the third, but not the first: its
 ``bulk480`` case runs at 3.6 cycles a bit with one call.
 
 Slots are lost for two causes. A pair that lands before its call's finishing
-waits up to 96 cycles, is then written over the ``rx`` that the finishing has
-not yet read, and holds up the pairs behind it. And in a round the port writes
+waits up to 96 cycles (more in a frame that started late), is then written
+over the ``rx`` that the finishing has not yet read, and holds up the pairs
+behind it. And in a round the port writes
 a pair only in a cycle that no lane owns (*Laoag-DP design specification*,
 History and sample access): at four lanes every history bank is owned up to
 the round's pipeline tail, so the port writes at most three pairs, a slot and a

@@ -221,10 +221,13 @@ transmit sample and ``rx``) only after that call's echo finishing in the
 running frame, or at once if the call has no jobs in it. This keeps the far
 job's ring and the finishing's ``rx`` those of the frame being processed,
 whatever the lane count and the position of the call's jobs. A sample pair
-held for 96 cycles is written anyway, so no pair stalls the PCM port's queue
-for longer; only a frame whose samples overtake their call by more than that
-(a PCM clock far above 2.048 MHz at two lanes) would be processed with the
-newer samples. *Laoag-DP interface*, Frame timing, gives the PCM clocks at
+is written anyway once it has been held 96 cycles, so no pair stalls the PCM
+port's queue for longer; only a frame whose samples overtake their call by
+more than that (a PCM clock far above 2.048 MHz at two lanes) would be
+processed with the newer samples. A frame held behind the work of step 4 or
+step 5 (Frame control) starts late, and its finishing comes as much later.
+While it is held, no pair is written, and once it runs, the 96 cycles grow by
+the cycles for which it was held. *Laoag-DP interface*, Frame timing, gives the PCM clocks at
 which the queue keeps up.
 
 The equalizer delay line holds 32 complex T/2 samples a call, two a word, in
@@ -411,7 +414,9 @@ A frame of the core runs as follows.
    skipped frame does no processing, but its samples are still written. A
    frame sync that meets step 4, up to its last cycle, or the activations and
    window accesses of step 5 is held, and the frame starts once that work is
-   done. Only one frame sync is held: a second one is an overrun.
+   done, late by the work that was left. Only one frame sync is held: a
+   second one is an overrun. A held frame processes the same samples as one
+   that started on time (History and sample access).
 2. **Rounds**, until the job list is empty, and the stages' finishing work.
 3. **Tail.** For each active call in order the equalizer front end runs
    (demodulation, resampling, delay-line write, spills, counters), and the

@@ -406,3 +406,35 @@ later runs are held to it within 2%.
      - none
      - no antenna marker
      - as ``signoff_close``
+   * - ``late_start_mend``, the late frame start probe on the RTL of
+       ``20d94eb`` (the sample mend) at two and four lanes
+     - RTL simulation: call 0's and call 1's records equal the on-time
+       reference up to 410 cycles of work left, the most the settings reach
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+   * - ``late_frame``, the bench run of frames that start late behind
+       activations on the idle core and at a frame end, RTL before and after
+       the sample mend
+     - RTL simulation: failed before the mend (20, 19 and 15 failures at two,
+       three and four lanes), passed after it at all three
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - none
+   * - ``trial_sample_mend``, the layout of ``20d94eb`` built from its
+       netlist to the sealed GDS, with the sign-off's routing and slack
+       checks alone
+     - sealed and filled GDS; the router left one Metal2 spacing fault, which
+       the routing ECO's new list mends; routing 6 of 6, slack 39 of 39
+     - +1.292 (sign-off, func slow)
+     - 0.0
+     - +0.045
+     - not read
+     - 1 router violation before the ECO, 0 after; routing check passed
+     - not read
