@@ -43,7 +43,6 @@
       "+test=window",
       "+test=spi_read",
       "+test=close_sync",
-      "+test=late_frame",
       "+test=eq_single",
       "+test=bulk480",
       "+test=reuse",

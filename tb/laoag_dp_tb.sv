@@ -2875,7 +2875,13 @@ module laoag_dp_tb;
       "cs_framing": test_cs_framing();
       "window": test_window();
       "spi_read": test_spi_read();
-      "close_sync": test_close_sync();
+      // The sign-off takes at most 12 runs, so close_sync also runs the late frames. The watchdog
+      // takes its time once, when it is first set.
+      "close_sync": begin
+        watchdog_ns = 14.0e6;
+        test_close_sync();
+        test_late_frame();
+      end
       "late_start": test_late_start();
       "late_frame": test_late_frame();
       "eq_single": test_eq_cases();
