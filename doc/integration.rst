@@ -7,14 +7,16 @@ sends soft symbols to the DSPs on a host port with a forwarded clock. These
 notes give what the board and the package must provide and what the chip does
 at its pins.
 
-These notes are those of release 1.2: the RTL of commit ``dd8c723``, in which a frame sync
-that meets the activations or the window access of a frame end waits for that work and is not
-an overrun, as run ``signoff_close`` (commit ``e7a425c``) took it to a sealed and filled GDS,
-with the hand-off views written from that layout. That run ended open on the mutants check
-alone, with every script of the project passing, so the chip is not signed off (Known limits).
-Release 1.1 was the RTL of commit ``b82a4f6``, which took such a frame sync as an overrun, as
-run ``signoff_skew`` took it to a GDS; release 1.2 replaces it. Release 1.0 was the RTL of
-commit ``00bf1ee``, whose phase-roll loop never leaves its start values.
+These notes are those of release 1.3: the RTL of commit ``20d94eb``, in which a frame that
+starts late, behind activations or a window access at a frame end or performed at once while the
+core is idle, processes the samples of its own PCM frame, as run ``signoff_late`` (commit
+``ac39edf``) took it to a sealed and filled GDS, with the hand-off views written from that layout.
+That run ended open on the mutants check alone, with every script of the project passing, so the
+chip is not signed off (Known limits). Release 1.2 was the RTL of commit ``dd8c723``, whose late
+frames could take the next PCM frame's received sample for the calls of slot 0; release 1.3
+replaces it. Release 1.1 was the RTL of commit ``b82a4f6``, which took a frame sync that meets
+the work of a frame end as an overrun. Release 1.0 was the RTL of commit ``00bf1ee``, whose
+phase-roll loop never leaves its start values.
 
 Package and pinout
 ------------------
@@ -376,8 +378,8 @@ patterns (*Laoag-DP scan*, Fault coverage).
 Figures
 -------
 
-The figures below come from run ``signoff_close``, the whole sign-off of release
-1.2, and renew at each release run.
+The figures below come from run ``signoff_late``, the whole sign-off of release
+1.3, and renew at each release run.
 
 .. list-table::
    :header-rows: 1
@@ -387,23 +389,23 @@ The figures below come from run ``signoff_close``, the whole sign-off of release
    * - verdict
      - SIGNOFF OPEN, with 27 checks passed and the mutants check open
    * - power, ``func``, typical corner, bench ``workload``
-     - 26.5 mW
+     - 27.5 mW
    * - static drop on ``VDD``, against 3% of the supply
-     - 0.18% (2.20 mV)
+     - 0.18% (2.15 mV)
    * - static drop on ``VSS``, against 3% of the supply
-     - 0.16% (1.87 mV)
+     - 0.16% (1.94 mV)
    * - decap cells
-     - 168,205 cells, 2.10 mm2
+     - 168,110 cells, 2.10 mm2
    * - worst slack in ``func``, setup (slow) and hold (fast)
-     - +1.264 ns and +0.069 ns
+     - +1.292 ns and +0.045 ns
    * - worst slack in ``shift``, setup (slow) and hold (fast)
-     - +1.939 ns and +0.069 ns
+     - +1.438 ns and +0.045 ns
    * - worst frame, bench ``workload``, two lanes
      - 9,832 of 10,937 ``clk`` cycles
    * - mutants caught over all modules, against a bar of 26
      - 25 of 30
    * - cells, by the sign-off's count
-     - 47,409, against about 32,000 planned
+     - 47,605, against about 32,000 planned
    * - Pad.fR markers at the bond pads, noted and not counted
      - 970
 

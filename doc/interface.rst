@@ -178,7 +178,7 @@ pair is held for the call's finishing up to 96 cycles more than the late start.
 The pairs that wait stay in the port's queue of four slots. At 2.048 MHz a slot
 comes every 342 cycles, and after the 581 cycles of one frame end at most two
 slots are queued (by the cycle counts), so no slot is lost. The bench's
-``late_frame`` run checks calls 0 and 1 across such frames at two, three and
+``close_sync`` run checks calls 0 and 1 across such frames at two, three and
 four lanes (*Top-level testbench*, Late frames).
 
 A bench may run

@@ -1,7 +1,7 @@
 late_frame: frames that start late, before and after the sample mend
 =====================================================================
 
-The bench's ``late_frame`` run (*Top-level testbench*, Late frames) makes three
+The bench's late frames (*Top-level testbench*, Late frames) make three
 core frames start late: frames 21 and 27 behind 32 activations made at once
 on the idle core, with every frame sync in place at 2.048 MHz, and frame 29
 behind the 64 activations of a frame end, its frame sync 4.5 cycles into
@@ -9,8 +9,14 @@ step 4 (571.5 cycles left). Calls 0 and 1 carry line signals and are judged
 record by record and through word 2, against the ``late_frame`` case of the
 reference model.
 
-We ran it with ``tests/lanes.sh`` on the RTL before the mend (``cdffd91``) and
-after it (``20d94eb``), in Verilator, about 1.4 s of wall time a run.
+We ran them as a run of their own, ``+test=late_frame`` (commit ``b7297c7``),
+with ``tests/lanes.sh`` on the RTL before the mend (``cdffd91``) and after it
+(``20d94eb``), in Verilator, about 1.4 s of wall time a run. The sign-off's
+design check takes at most 12 bench runs and failed on that 13th, so commit
+``ac39edf`` runs the late frames at the end of ``close_sync``. That run then
+failed in the same way on the old RTL (20 failures at two lanes, 15 at four)
+and passed on the new one at two, three and four lanes and from two random
+starts at two lanes, in 5.4 ms of simulated time.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +57,12 @@ After the mend at two lanes::
   BENCH PASS
 
 The late starts were 160.9 and 268.9 cycles at three lanes and 148.9 and
-268.9 at four. With the mend, every bench run passes at two, three and four
-lanes (13 of 13 each), and ``late_frame`` and ``close_sync`` pass from four
-random start states at two lanes (8 of 8).
+268.9 at four. With the mend, every bench run passed at two, three and four
+lanes at ``b7297c7`` (13 of 13 each), and ``late_frame`` and ``close_sync``
+from four random start states at two lanes (8 of 8). At ``ac39edf``, with the
+late frames inside ``close_sync``, every bench run passes at two, three and
+four lanes (12 of 12 each), and ``make random-start`` passes all 96 runs
+(eight random starts at two lanes).
 
 Not covered: the calls other than 0 and 1 (idle codes), the full 576 cycles
 of work left, and a window access in the same frame end (*Top-level

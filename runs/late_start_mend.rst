@@ -41,7 +41,7 @@ taken sample::
 
 Not covered here: three lanes, work left above 410 cycles (the probe's frame
 sync needs PCM frame 6 cut at 9 bits), frame syncs in place, and activations
-performed at once while idle. The bench's ``late_frame`` run covers those
+performed at once while idle. The late frames of the bench's ``close_sync`` run cover those
 cases for calls 0 and 1 (*Top-level testbench*, Late frames). The probe's
 self-test was not run again; its sensitivity rests on the next-sample run
 above.

@@ -416,9 +416,9 @@ later runs are held to it within 2%.
      - none
      - not routed
      - none
-   * - ``late_frame``, the bench run of frames that start late behind
-       activations on the idle core and at a frame end, RTL before and after
-       the sample mend
+   * - ``late_frame``, the bench's late frames, which start late behind
+       activations on the idle core and at a frame end (a run of their own,
+       then part of ``close_sync``), RTL before and after the sample mend
      - RTL simulation: failed before the mend (20, 19 and 15 failures at two,
        three and four lanes), passed after it at all three
      - not timed
@@ -438,3 +438,15 @@ later runs are held to it within 2%.
      - not read
      - 1 router violation before the ECO, 0 after; routing check passed
      - not read
+   * - ``signoff_late``, ``make signoff`` from a clean checkout of
+       ``ac39edf`` (the sample mend; a first attempt at ``b7297c7`` stopped
+       on the design check's limit of 12 bench runs)
+     - sealed and filled GDS, SIGNOFF OPEN on mutants alone (25 of 30), every
+       project script passed; release 1.3
+     - +1.292 (sign-off, func slow; shift slow +1.438)
+     - 0.0
+     - +0.045 (fast)
+     - 43 tracks
+     - 0 router violations after the routing ECO (1 before), routing check
+       passed
+     - 5,344,548
