@@ -372,7 +372,7 @@ For a tester, the ``shift`` mode runs ``clk`` at 50 ns with ``test_mode`` at
 1, changes the inputs 10 to 20 ns after ``clk`` rises at the pin and strobes
 the outputs 10 ns before the next rising edge (*Laoag-DP timing
 constraints*, Shift). No test patterns have been generated. Random capture
-patterns reach an estimated 78% of the stuck-at faults on cell outputs in 32
+patterns reach an estimated 77% of the stuck-at faults on cell outputs in 32
 patterns (*Laoag-DP scan*, Fault coverage).
 
 Figures

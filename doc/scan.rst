@@ -355,8 +355,8 @@ the chip outputs. To be fast, only the cells whose inputs differ from the
 fault-free chip are evaluated again; ``--check-full 50`` evaluates 50 of the
 faults in full as well and fails on any difference.
 
-In run ``fault_coverage_close`` (the netlist of run ``signoff_close``, all
-123,224 faults, 32 patterns, seed 1) the coverage is 78.1%:
+In run ``fault_coverage_late`` (the netlist of run ``signoff_late``, all
+123,962 faults, 32 patterns, seed 1) the coverage is 76.7%:
 
 .. list-table::
    :header-rows: 1
@@ -365,27 +365,28 @@ In run ``fault_coverage_close`` (the netlist of run ``signoff_close``, all
      - Detected by capture
      - By capture or shift
    * - 1
-     - 30.7%
-     - 40.0%
+     - 30.9%
+     - 40.1%
    * - 4
-     - 56.4%
-     - 61.2%
+     - 56.6%
+     - 61.1%
    * - 16
-     - 71.8%
-     - 74.7%
+     - 70.2%
+     - 73.1%
    * - 32
-     - 75.4%
-     - 78.1%
+     - 74.0%
+     - 76.7%
 
-Of the 26,972 faults not detected, 11,465 are excited but blocked before any
-register in every pattern, 8,330 reach only SRAM inputs, whose outputs the
-model takes as unknown, 3,834 are never excited, 2,062 follow ``scan_en``,
-``test_mode`` or ``rst_n``, which capture holds, 910 sit on tie cells and 362
+Of the 28,872 faults not detected, 12,751 are excited but blocked before any
+register in every pattern, 8,476 reach only SRAM inputs, whose outputs the
+model takes as unknown, 4,063 are never excited, 2,391 follow ``scan_en``,
+``test_mode`` or ``rst_n``, which capture holds, 871 sit on tie cells and 305
 reach registers only as unknown values. The faults on ``scan_en`` held at 0 in
 capture would stop the chains from shifting, but only the nets of the shift
 path are counted as detected by shift. The figure is that of random patterns,
-not of a generated pattern set, and no bar is set for it. On the layout of
-release 1.1 the same settings gave 78.2% (run ``fault_coverage_repeat``).
+not of a generated pattern set, and no bar is set for it. On the layouts of
+releases 1.1 and 1.2 the same settings gave 78.2% and 78.1% (runs
+``fault_coverage_repeat`` and ``fault_coverage_close``).
 
 ``make fault-coverage-selftest`` checks that the faults on a buffer between two
 registers are detected and that those on a buffer added to a copy of the

@@ -459,3 +459,12 @@ later runs are held to it within 2%.
      - as ``signoff_late``
      - as ``signoff_late``
      - as ``signoff_late``
+   * - ``fault_coverage_late``, the netlist of ``signoff_late``, all
+       123,962 output stuck-at faults, 32 random capture patterns
+     - fault coverage estimate: 76.71% (74.02% by capture alone)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not routed
+     - as ``signoff_late``
