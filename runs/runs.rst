@@ -450,7 +450,7 @@ later runs are held to it within 2%.
      - 0 router violations after the routing ECO (1 before), routing check
        passed
      - 5,344,548
-   * - ``release_1.3``, commit ``a190bce`` (the layout of ``signoff_late``
+   * - ``release_1.3``, commit ``6444a39`` (the layout of ``signoff_late``
        with the hand-off views written from it; sources as signed)
      - release packed, verdict OPEN (mutants)
      - as ``signoff_late``
