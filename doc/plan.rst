@@ -220,14 +220,14 @@ tail and while the core is idle. The core writes a call's new samples (the
 transmit sample and ``rx``) only after that call's echo finishing in the
 running frame, or at once if the call has no jobs in it. This keeps the far
 job's ring and the finishing's ``rx`` those of the frame being processed,
-whatever the lane count and the position of the call's jobs. A sample pair
-is written anyway once it has been held 96 cycles, so no pair stalls the PCM
-port's queue for longer; only a frame whose samples overtake their call by
-more than that (a PCM clock far above 2.048 MHz at two lanes) would be
-processed with the newer samples. A frame held behind the work of step 4 or
-step 5 (Frame control) starts late, and its finishing comes as much later.
-While it is held, no pair is written, and once it runs, the 96 cycles grow by
-the cycles for which it was held. *Laoag-DP interface*, Frame timing, gives the PCM clocks at
+whatever the lane count and the position of the call's jobs. A sample pair is
+written anyway once it has been held 96 cycles, so no pair stalls the PCM
+port's queue for longer; only a frame whose samples overtake their call by more
+than that (a PCM clock far above 2.048 MHz at two lanes) would be processed
+with the newer samples. A frame held behind the work of step 4 or step 5 (Frame
+control) starts late, and its finishing comes as much later. While it is held,
+no pair is written, and once it runs, the 96 cycles grow by the cycles for
+which it was held. *Laoag-DP interface*, Frame timing, gives the PCM clocks at
 which the queue keeps up.
 
 The equalizer delay line holds 32 complex T/2 samples a call, two a word, in
